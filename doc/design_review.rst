@@ -1,0 +1,137 @@
+Rumba-RX design review
+======================
+
+Before design work started, *Rumba-RX implementation plan* was reviewed by reviewers who had no part in
+it, from the requirements and the plan alone. They worked concrete cases through it step by step
+(areas and pin counts against the floorplan, budgets across boundaries and corners, clocks, power
+and the design's own hazards) and reported only faults shown by a failing case. Every fault was
+fixed in the plan. The last column names the testbench run (by its ``test=`` plusarg) or the flow
+run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 36 14
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - While only TRAIN is sent the stream repeats every 28 UI, and a frame on another rising pair still passes the clock-bit and parity test. With a TRAIN code of 0xA5 and a zero payload, offsets 0, 3, 6, 8 and 25 all pass, and the lanes then frame at different offsets and never meet on SOL. A flat green line (0x00FF00) gives a second valid frame at UI 9.
+     - The framer acquires only on the whole TRAIN symbol, matched 8 times in a row at one offset. TRAIN has no matching rotation and at least 8 transitions. A framed lane never re-acquires on data, and the CDR holds its phase on an empty window.
+     - ``test=offsets``, reference model self-test over the 27 rotations
+   * - DR-2
+     - high
+     - Ports 2 and 3 were turned by 90 degrees. Their SRAMs' Metal4 supply pins then run parallel to the Metal5 straps, no via lands, four SRAMs float, and the Metal2 signal pins end up on a vertical edge.
+     - Every SRAM is placed in R0 or MX. Ports 2 and 3 are unrotated pairs stacked along the east edge.
+     - CI floorplan check, grid check, signoff lvs
+   * - DR-3
+     - high
+     - With the register block clocked only by writes, a level soft reset of lane 0 cuts off the only path that could clear it. Because a CRC error or an overrun is not a write, no sticky cause is ever set. Error counters without read-back are dead logic.
+     - Written fields sit behind a gate opened by writes, and sticky causes are clocked on set and clear. Soft resets are fixed-length pulses from ``clk_rst``, lane 0 cannot be reset or disabled by a register, and the counters are removed.
+     - ``test=regs``, ``test=errors``
+   * - DR-4
+     - high
+     - In standby lane 0's CDR and framer, all of ``pkt_dec``, ``clk_rst`` and ``clk_mon`` kept running. That is 4,650 of 26,000 cells (17.9%) and the busiest ones, for an estimated 19 to 27% of full-load power against the 18% limit.
+     - ``pkt_dec`` is split. Only ``cfg_dec`` stays on for lane 0, and deskew and ``pkt_dec`` sit behind the pixel-path gate. The always-on branch is held to 12% of the cells, and the window is chosen with the standby ratio.
+     - cell count at first synthesis, ``test=standby`` and ``test=workload`` power, standby power check
+   * - DR-5
+     - medium
+     - One blanking can carry a 214-transfer packet for one port, but a port sends only about 180 in its blanking. Sustained, each line starts about 68 cycles later, and after about 7 lines one is dropped.
+     - A port takes at most one packet of up to 16 words a line into a 16-word queue. A packet that does not fit is dropped whole and flagged. Queued words also go out whenever the port is idle.
+     - ``test=queue``
+   * - DR-6
+     - medium
+     - The macro sat flush against the core edges. The core ring, 4.5 to 16.5 um outside the core, then put supply metal 5 to 30 um from the macro, inside its 40 um halo.
+     - The macro sits at least 60 um in from both core edges, which keeps the ring and the straps outside the halo.
+     - CI floorplan check
+   * - DR-7
+     - medium
+     - Data and forwarded clock launched on the same edge leave the driver no hold window. The 30 mA pad into 10 pF takes 4.1 ns at slow and 1.85 ns at fast, and 5% OCV on the unshared paths gives an output hold of about -0.7 ns (fast) and -1.0 ns (slow).
+     - The forwarded clock toggles on the falling edge of ``clk_core`` and rises 12.5 ns after the data launch, for about 5 ns of setup and 4 ns of hold margin. The SDC and a testbench assertion state the same phase.
+     - signoff timing, phase assertion in ``test=workload``
+   * - DR-8
+     - medium
+     - A standby write landed with the ports at about transfer 80 of 1,152 and froze the pins mid-line. Lanes 1 to 3 dropped with symbols still in the deskew. On exit ``lock`` stayed high and the ports strobed a stale line.
+     - Standby is sequenced. Entry waits for the load strobe and an empty deskew, holds the gated blocks in reset and then closes their gates. Exit enables the lanes, opens the gates and releases the resets after a settling time. ``lock`` is the AND of the enabled lanes' lock.
+     - ``test=standby``
+   * - DR-9
+     - medium
+     - The macro has no PLL-lock pin. A lost ``clk_out`` froze core and ports with ``lock`` high, and ``fault`` could not rise because its only path was a core register. At power-up and restart the core left reset on an unsettled clock.
+     - ``fault`` comes from a reference-domain flop ORed with the core causes, and ``lock`` is gated by clock-good. ``clk_mon`` holds the core and port resets until the clock has been in range.
+     - ``test=clockloss``
+   * - DR-10
+     - medium
+     - In standby a CRC-good packet for a port's queue reached a gated ``col_port`` and was lost without trace.
+     - A downstream packet in standby is dropped with the configuration-drop cause. Register packets are still taken.
+     - ``test=standby``
+   * - DR-11
+     - low
+     - The kit's supply pads join the ring's core rails and would tie AVDD and AVSS to the core supply.
+     - AVDD, AVSS and the lane pads are ``sg13g2_IOPadAnalog``, the pads nearest the macro.
+     - signoff lvs, grid check
+   * - DR-12
+     - low
+     - The 10 pF board load exceeds every output pad's Liberty limit (2.63 pF for the 30 mA pad at slow).
+     - Column pins use ``sg13g2_IOPadOut30mA``, with its outside pins timed from the pad's tables.
+     - signoff timing
+   * - DR-13
+     - low
+     - The trim and lane-enable outputs have 8.333 - 2.9 - 0.25 = 5.18 ns. A tree of about 3.3 ns at slow leaves about 1 ns for clock to output and wire.
+     - The registers sit at the macro's east edge, and clock insertion is held to 3 ns at slow.
+     - macro-interface timing report
+   * - DR-14
+     - low
+     - A tie cell for each tied SRAM pin adds about 2,000 cells, and the placed count may pass 31,000 even at the smallest window.
+     - Tied inputs share tie cells up to a fanout of 8. If 31,000 is still out of reach, the planned size is corrected.
+     - cell count at first synthesis
+   * - DR-15
+     - low
+     - The clock gate with a test enable, ``sg13g2_slgcp_1``, is on the platform's don't-use list.
+     - The flow takes it off the list.
+     - cell count at first synthesis
+
+A second review of the same kind worked cases through the specification. Its cases and their fixes
+follow, with the sections of *Rumba-RX interface* that now define the behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 36 14
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R2-1
+     - high
+     - A lane that frames at a wrong offset while TRAIN is sent stays there, because TRAIN at that offset never gives four broken symbols in a row. After a standby exit such a lane never recovers.
+     - A framed lane returns to hunting after 600 symbols without an error-free TRAIN, SOL or IDLE. No rotation of TRAIN or IDLE decodes as a pixel or a known control symbol (sections Framer and Symbols).
+     - ``test=offsets``, reference model self-test
+   * - R2-2
+     - high
+     - Repeating a bit at a phase wrap inserts wrong data.
+     - The wraps are defined. From phase 2 to 0 the new cycle's first pick is dropped (5 bits). From 0 to 2 the previous cycle's sample 17 is put ahead of the six picks (7 bits) (section CDR).
+     - ``test=review``
+   * - R2-3
+     - medium
+     - The clock monitor's soft reset resets the whole core.
+     - It restarts only the measurement. Clock-good and the reset hold are flops that only ``rst_n`` resets and only a completed measurement or a loss changes (section Clock monitor).
+     - ``test=resets``
+   * - R2-4
+     - medium
+     - Standby entry waits forever when a lane loss has broken the line in flight.
+     - The wait is bounded to two line periods (5,334 cycles). The unfinished line is then discarded and the deskew flushed (section Standby).
+     - ``test=standby``
+   * - R2-5
+     - medium
+     - A line start can meet a port that is already sending configuration.
+     - The line start is a held request. While it is pending no port starts a burst, and all four ports start once every port is idle (section Column ports).
+     - ``test=queue``
+   * - R2-6
+     - high
+     - A flat colour can imitate TRAIN and frame a hunting lane at a false offset.
+     - TRAIN is chosen so that every rotation starting at another rising pair has K = 1 and an unknown code, checked over all 27 rotations (section Symbols).
+     - ``test=offsets``, reference model self-test

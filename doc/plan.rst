@@ -1,0 +1,367 @@
+Rumba-RX implementation plan
+============================
+
+Rumba-RX is a four-lane embedded-clock panel-link receiver with line buffers. It takes the timing
+controller's link through the receiver macro ``rx_afe``, recovers and deskews the four lanes,
+decodes the packets, holds each 1,920-pixel, 24-bit line in eight two-port SRAMs and sends it to
+four column drivers over 10-bit ports with forwarded clocks. The chip is one level, ``rumba_rx``,
+implemented flat in IHP SG13G2. It contains about 31,000 placed standard cells, eight
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` SRAMs, the receiver macro and an 88-pad ring. The core runs at
+120 MHz and the column ports at 60 MHz. Pins, link format, registers and the behaviour at every port
+are defined in *Rumba-RX interface*.
+
+Data flow
+---------
+
+The macro delivers 18 samples a cycle for each lane on ``sample[71:0]``, that is 6 UI sampled three
+times. Each lane's CDR picks 5 to 7 bits a cycle from them, and its framer builds 28-UI symbols. The
+deskew aligns the four lanes on the start of line, and the packet decoder hands groups of four
+pixels to the line writer. The line writer adds the SEC-DED check bits and writes each pixel into
+the bank of its column port. Configuration packets are read from lane 0 ahead of the deskew by
+``cfg_dec``, which writes the chip registers or the addressed port's downstream queue.
+
+A lane carries one pixel every 28 UI. A line of 480 symbols a lane therefore takes 2,240 of the
+2,667 core cycles of a 45 kHz line. The segments fill in pixel order, and only one bank in the chip
+is written at any time, at 0.86 words a cycle. Once a line's last pixel is written, the four port
+sequencers read their banks on the port clock and send 1,152 words each. With the load strobe and a
+full configuration burst a line takes at most about 1,180 of the 1,333 port cycles.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - clock branch
+     - function
+     - cells at 24 UI (estimate)
+   * - ``clk_rst``
+     - always on
+     - root clock mux, port-clock gate, branch gates, reset synchronizers, soft-reset pulses
+     - 150
+   * - ``cdr`` (4)
+     - lane 0 always on, lanes 1 to 3 each gated
+     - transition vote over the window, phase pick, bit slip and repeat, lock
+     - 3,600
+   * - ``framer`` (4)
+     - as ``cdr``
+     - symbols from 5 to 7 bits a cycle, TRAIN acquisition, clock-bit strip, error flag
+     - 6,400
+   * - ``deskew``
+     - pixel path
+     - four symbol buffers of eight, alignment on SOL
+     - 2,000
+   * - ``cfg_dec``
+     - always on
+     - lane 0 configuration packets, CRC-16
+     - 700
+   * - ``pkt_dec``
+     - pixel path
+     - symbol types, line start, pixel index
+     - 1,100
+   * - ``cfg_regs``
+     - always on, fields behind a gate opened by writes
+     - write-only registers, macro trims and lane enables, sticky fault causes
+     - 1,200
+   * - ``line_wr``
+     - line writer
+     - pixel to segment and address, SEC-DED encode, four write buses
+     - 2,200
+   * - ``col_port`` (4)
+     - port k on the core side, port clock on the read side
+     - write stage, two banks, sequencer, SEC-DED decode, 24-to-10 packing, 16-word queue
+     - 7,600
+   * - ``line_ctl``
+     - line writer, port clock
+     - common line start, ``col_load``, overrun detection
+     - 300
+   * - ``clk_mon``
+     - reference
+     - core clock measurement, clock-good, core reset hold
+     - 250
+
+The table adds up to about 25,500 synthesized cells at the planned window of 24 UI. Repair and hold
+buffers, shared tie cells and the clock tree bring this to about 31,000 placed cells (estimate).
+Tied SRAM inputs share tie cells up to a fanout of 8. SRAMs, clock gates, the root clock mux and
+synchronizers are instantiated through the wrappers ``lbuf_ram``, ``clk_gate``, ``clk_mux``,
+``sync_bit`` and ``rst_sync``. The receiver macro has an RTL stub with ports only, and its
+behavioural model belongs to the testbench.
+
+The CDR decision window ``CDR_WINDOW_UI`` (12 to 48 UI in steps of 6) moves the count most. It is
+set after the first synthesis to the value whose placed count comes nearest 31,000 within the
+standby budget below, because lane 0's CDR keeps a quarter of what the window adds running in
+standby. If no value in the range reaches 31,000, the planned size is corrected instead. The
+synthesized and placed counts and the chosen window are kept in the run records.
+
+Clocks
+------
+
+.. csv-table::
+   :header: clock, source, period, waveform, mode
+
+   ``clk_core``, macro pin ``u_afe/clk_out``, 8.333 ns, from the macro, func
+   ``clk_port``, "port-clock gate output, generated from ``clk_core``", 16.667 ns, "edges 1, 2 and 5 of ``clk_core`` (high 4.167 ns)", func
+   ``clk_col0`` to ``clk_col3``, "ports ``col0_clk`` to ``col3_clk``, generated from ``clk_core``", 16.667 ns, "edges 4, 6 and 8 of ``clk_core``", func
+   ``clk_ref``, port ``ref_clk``, 33.333 ns, 50%, func
+   ``clk_scan``, "port ``ref_clk``, through the root mux", 33.333 ns, 50%, shift
+
+The root mux ``clk_mux`` sits at ``u_afe/clk_out``. It selects ``clk_out`` in normal operation and
+``ref_clk`` when ``test_mode`` is high. One tree from the mux drives every core and port register,
+and paths between ``clk_core`` and ``clk_port`` are timed as ordinary synchronous paths of one core
+period.
+
+Branch clock gates sit directly after the root for lanes 1, 2 and 3, the pixel path (deskew with
+``pkt_dec``), the line writer, the core side of each column port, and the port clock. Lane 0,
+``cfg_dec``, the register write path, ``clk_rst`` and the fault logic stay on the ungated branch.
+Every gate is ``sg13g2_slgcp_1`` with its test enable on ``test_mode``. Synthesis adds enable gating
+below the branch gates with the same cell, which the flow takes off the platform's don't-use list.
+
+The port clock is a gated clock, not a flop-divided one. Its gate passes every second ``clk_core``
+pulse. ``clk_port`` therefore shares the root and the tree with ``clk_core`` and is balanced with
+it. Its high time of 4.167 ns is well above the SRAM's 0.4 ns minimum pulse width.
+
+Each forwarded clock ``col<k>_clk`` is driven by a toggle flop on the falling edge of ``clk_core``
+(a flop with an inverted clock, behind a wrapper), which toggles while its port sends. It has a 50%
+duty cycle and rises three half core periods, 12.5 ns, after the port clock edge that launches the
+data. The SDC declares it as a generated clock on the output port with the edges given above, and a
+testbench assertion checks the same phase. Each port's data flops and toggle flop are placed
+together at its channel end so that their paths to the pads match.
+
+The reference clock feeds the macro's PLL and ``clk_mon``. It is asynchronous to ``clk_core`` and
+``clk_port``, and signals cross between them only through ``sync_bit`` and ``rst_sync``. The
+clock-loss cause is held in a reference-domain flop, and ``fault`` therefore rises without the core
+clock.
+
+Resets and modes
+----------------
+
+``rst_n`` is asserted asynchronously and released through a ``rst_sync`` in each of the core, port
+and reference domains. ``clk_mon`` also holds the core and port resets until the core clock has been
+measured in range, at power-up and after a loss. Soft resets are fixed-length pulses timed in
+``clk_rst``, and register fields are reset by ``rst_n`` alone. The reset of each domain and what it
+leaves visible are given in *Rumba-RX interface*, section Resets.
+
+.. csv-table::
+   :header: mode, set by, clocks, use
+
+   func, ``test_mode`` low, "``clk_core``, ``clk_port``, ``clk_col0`` to ``clk_col3``, ``clk_ref``", normal operation and standby
+   shift, ``test_mode`` and ``scan_en`` high, ``clk_scan``, scan shift at 30 MHz
+
+Standby is a register setting within func, not a mode of its own. It changes only resets, clock gate
+enables and ``lane_en`` at the macro, and every path it leaves running is timed in func. Its
+sequence is given in *Rumba-RX interface*, section Standby.
+
+In shift mode every clock gate is open and the reset synchronizers are bypassed. Scan then controls
+every reset pin through ``rst_n``. Full scan uses three chains of equal length from ``scan_in[2:0]``
+to the outputs listed in *Rumba-RX interface*, section Chip pins. The four falling-edge toggle flops
+sit at the head of a chain, ahead of the rising-edge flops, so that the chain shifts one bit a cycle
+without lockup latches.
+
+Pad ring
+--------
+
+.. csv-table::
+   :header: side, signal pads, supply pads, pads
+
+   north, "``col0_data[9:0]``, ``col0_clk``, ``col1_data[9:0]``, ``col1_clk`` (22)", 3 IOVDD/IOVSS pairs, 28
+   east, "``col2_data[9:0]``, ``col2_clk``, ``col3_data[9:0]``, ``col3_clk``, ``col_load`` (23)", 3 IOVDD/IOVSS pairs, 29
+   south, "``ref_clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[2:0]``, ``lock``, ``fault`` (9)", 3 VDD/VSS pairs, 15
+   west, "``lane_p[3:0]``, ``lane_n[3:0]`` (8)", "2 AVDD/AVSS pairs, 2 VDD/VSS pairs", 16
+
+The ring holds the 88 pads of an 88-lead QFN. Signal pad cells are listed in *Rumba-RX interface*,
+section Chip pins. Core supply uses ``sg13g2_IOPadVdd`` and ``sg13g2_IOPadVss``, and the I/O supply
+``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``. AVDD and AVSS use ``sg13g2_IOPadAnalog`` because
+the kit's supply pads join the ring's core rails. On the west edge the AVDD/AVSS pads are the
+lowest, followed by the lane pads and then the core supply pairs. Column pads are grouped by port in
+front of their SRAM pair's channel ends, and core supply enters only on the south and west.
+
+The east edge holds the most pads and sets the die. Its 29 pads of 80 um take 2,320 um, and about
+140 um of fillers between supply pads (estimate) make a row of 2,460 um. Each end adds a 180 um
+corner cell, a 70 um bond pad and 70 um to the seal ring::
+
+   die  = 2,460 + 2 x (180 + 70 + 70)  = 3,100 um
+   core = 2,460 - 2 x 30               = 2,400 um
+
+The die is therefore about 3.1 mm square. Inside the pad cells 2,460 um remain, and a gap of 30 um
+on each side holds the core ring and its connections to the pads. The ring consists of 5 um
+TopMetal1 and TopMetal2 rings 2 um apart at a 4.5 um offset and lies 4.5 to 16.5 um outside the
+core. The core is about 2.4 mm square (5.76 mm²).
+
+Floorplan
+---------
+
+The core utilization, macros included, follows from the areas::
+
+   rx_afe           450 x 450 um                     0.20 mm²
+   SRAMs            8 x 685.49 x 219.77 um           1.21 mm²
+   standard cells   31,000 x about 20 um²            0.62 mm²
+   total            2.03 mm² of 5.76 mm²             about 35%
+
+This is within the 53% allowed at the start. The average cell area is an estimate, assuming about a
+fifth of the cells are scan flops of 63 to 69 um² and most of the rest 7 to 15 um². The placed
+figure goes into the run records.
+
+The receiver macro is placed in R0 at the core's south-west corner, at least 60 um in from the west
+and south core edges. Its 40 um halo then starts 20 um inside the core edge, 24.5 um clear of the
+ring's inner edge, and the grid is cut around it. The halo carries a placement blockage, and a
+routing blockage covers the macro on Metal1 to Metal5. AVDD and AVSS reach the macro from its own
+pads by straps below TopMetal1 that cross the core ring and never join the core grid. The CDRs,
+framers, sample capture and trim registers are placed against the macro's east edge, with the root
+mux at ``clk_out``. Deskew, decoders and registers follow to the east and north, and the line writer
+is placed near the core's centre.
+
+Each column port slice is a pair of SRAMs facing each other across a channel. The pair measures
+685.49 um by 2 x 219.77 + 120 um, about 686 x 560 um. The upper SRAM is placed in R0 and the lower
+in MX, so that the Metal2 signal pins, which lie on one long edge, face the channel in both. No SRAM
+is rotated, because its Metal4 supply pins run north-south and must be crossed by the horizontal
+Metal5 straps. The channel holds the port's write stage, sequencer, configuration queue and tie
+cells. A port's 1,900 cells at about 20 um² fill about 46% of the 82,000 um² channel (estimate).
+
+Ports 0 and 1 are placed side by side along the north edge, port 0 to the west. Ports 2 and 3 are
+stacked along the east edge, port 2 above, with their channel mouths toward the east pads. The north
+row takes 1,372 um of the 1,714 um left west of the east column, and the north-east corner is left
+to logic. Each write bus runs from the line writer to its channel with a register at each end. Each
+sequencer's 11 outputs leave its channel at the ends toward its pads.
+
+Signals route on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry only the grid. The die carries
+the seal ring and fill.
+
+Power grid
+----------
+
+.. csv-table::
+   :header: layer, use, width, pitch for each net
+
+   TopMetal2, "core ring, horizontal straps", "5 um ring, 10 um straps", 150 um
+   TopMetal1, "core ring, vertical straps", "5 um ring, 10 um straps", 150 um
+   Metal5, "horizontal straps over each SRAM, onto its Metal4 supply pins", 4 um, 40 um
+   Metal1, rails along the standard cell rows, 0.44 um, one row (3.78 um)
+
+The SRAM pins ``VDD!`` and ``VDDARRAY!`` connect to VDD and ``VSS!`` to VSS. Because the ``VDD!``
+pins cover only the 47 um of each SRAM next to its signal pins, the Metal5 pitch stays below 47 um
+to land at least one VDD strap on them. AVDD and AVSS are separate nets with their own pads and
+straps, and have no path to VDD or VSS.
+
+The static drop limit is 3% per rail, 36 mV of 1.2 V, and the flat chip takes all of it. Of this,
+24 mV is given to the TopMetal straps and 12 mV to the ring, the via stacks, Metal5 and the rails.
+Full-load power is estimated at about 47 mW, of which about 40 mW is logic and clock tree for 31,000
+cells at 120 MHz and about 7 mW the SRAMs. The SRAM figure comes from the typical Liberty (42 pJ a
+write, 36 pJ a read) at 86.4 million writes and reads a second. The grid is sized for 50 mA a rail,
+about a quarter above the estimate.
+
+With supply entering only from the south and west, the farthest SRAM pairs lie about 2.4 mm from the
+feeding ring edge. As the worst case, each vertical TopMetal1 strap is taken as fed from the south
+ring alone over the full core height L = 2,400 um. It carries an even share of the current along its
+length and, at its far end, its share of the pair at the north edge. A pair with its channel is
+estimated at 7 mA while its bank is written (4.3 mW for the write, 0.9 mW for the read and about
+3 mW of channel logic). With the sheet resistance R = 0.021 ohm/sq, strap width w and pitch p::
+
+   even share   = 50 mA x (p / 2,400) x R x L / (2 w)     = 0.525 mV x p / w
+   far pair     = 7 mA / (686 / p) x R x L / w             = 0.514 mV x p / w
+   total        = 1.04 mV x p / w   <=  24 mV   gives   p / w  <=  23
+
+Straps 10 um wide at a 150 um pitch (p / w = 15) give 15.6 mV, which still meets 24 mV if the
+current is half again the estimate. TopMetal2 (0.0145 ohm/sq) with the same straps gives 10.8 mV for
+the east pairs fed from the west. Below the straps, the 5 um rings between supply pads add about
+3 mV, the Metal1 rails about 0.1 mV between straps at 20 mA/mm² of dense logic, and the Metal5
+straps less than 0.1 mV (all estimates). The estimated worst drop of about 20 mV is replaced by the
+measured static drop at the workload's power in the run records.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - plan
+   * - macro sample bus into the core
+     - 2.9 ns after ``clk_out`` at slow, 1.2 ns at fast
+     - captured at the macro's east edge, hold-buffered
+   * - core to macro trims and lane enables
+     - setup 2.9 ns before ``clk_out``
+     - registers at the macro edge, clock insertion at most 3 ns at slow
+   * - column data and ``col_load``
+     - output delay 7.5 ns against ``clk_col<k>``, hold 0, 10 pF board load
+     - about 5 ns of setup and 4 ns of hold margin
+   * - scan shift
+     - 10 ns input and output budgets at 30 MHz
+     - column and scan pins
+   * - SRAM read
+     - 6.6 ns access at slow within 16.667 ns
+     - port clock
+   * - phase loop
+     - at most 4 cycles
+     - capture, count, vote, phase register
+
+Timing uses 250 ps setup and 50 ps hold uncertainty with 5% OCV. Setup is checked at the slow corner
+and hold at the slow and fast corners. Cell delays below are from the slow Liberty (1.08 V, 125 C)
+unless a fast figure is given.
+
+The trim and lane-enable registers must reach the macro 2.9 ns before the next ``clk_out`` edge,
+which leaves 8.333 - 2.9 - 0.25 = 5.18 ns for clock insertion, clock to output and wire. The
+insertion is estimated from the root mux ``sg13g2_mux2_2`` (about 0.33 ns), a branch gate and an
+enable gate ``sg13g2_slgcp_1`` (about 0.33 ns each) and five to six buffer levels of
+``sg13g2_buf_8`` at about 0.34 ns, 2.7 to 3.0 ns in all. Insertion is therefore held to 3 ns. With
+``sg13g2_dfrbp_1`` at about 0.53 ns clock to output, 0.2 ns of wire and 5% OCV on the launch path,
+about 1.2 ns of margin remains (estimate).
+
+The sample bus arrives 2.9 ns after ``clk_out`` at slow and 1.2 ns at fast, while the capture flops
+see the clock only after the tree's insertion. Hold is therefore short by a few tenths of a
+nanosecond at both corners (estimate), and the capture flops take hold buffers. Their setup slack of
+about 7 ns (estimate) absorbs the buffers. Because the loop has no spare stage, the capture must
+stay a single register at the macro edge.
+
+Column data is launched on the port clock edge and the forwarded clock rises 12.5 ns later. The
+driver needs the data 7.5 ns before that edge, which leaves 12.5 - 7.5 = 5.0 ns of setup margin. The
+next data change comes at 16.667 ns, 4.17 ns after the clock edge, which is the hold margin. Both
+paths run through a flop and an ``sg13g2_IOPadOut30mA`` into 10 pF (about 4.1 ns at slow and 1.85 ns
+at fast), and their delays largely cancel. OCV on the unshared parts takes about 0.5 ns from each
+margin (estimate). Because the pad's Liberty limit of 2.63 pF lies below the board load, its outside
+pins are timed from the pad's tables, which extend to 30 pF.
+
+Scan shift has 33.333 ns. A scan output path through the ``ref_clk`` pad, the tree, a flop and the
+30 mA pad takes about 8 ns (estimate), well inside the 23.3 ns left after the 10 ns budget. A scan
+input with a minimum delay of 0 arrives about 3 ns ahead of the clock at its first flop at slow
+(estimate). The three scan input paths therefore take delay cells for hold.
+
+The SRAM's read output settles 6.6 ns after ``B_CLK`` at slow (6.56 to 6.86 ns over the Liberty's
+range), which leaves about 9.5 ns for SEC-DED decoding and packing before the next port clock edge.
+Note that a path from a port-clock register to a core-clock register gets only one core period. The
+SRAM output therefore never reaches a core register directly, and the uncorrectable-error flag is
+registered on the port clock first.
+
+The phase loop, from a sample at the macro pin to the picker using the phase decided from it, takes
+four cycles: capture register, transition count, window vote and phase register. The status outputs
+``lock`` and ``fault`` and the static inputs ``rst_n``, ``test_mode`` and ``scan_en`` have no board
+budget, and the SDC bounds them by a maximum delay with a written reason.
+
+Standby budget
+--------------
+
+In standby lane 0 stays locked on TRAIN, lanes 1 to 3, the pixel path and the ports are held in
+reset behind closed gates, and every output is static. The specification allows standby
+standard-cell power, clock tree included, of at most 18% of full load. To meet it the always-on
+branch is budgeted at no more than 12% of the placed cells. From the units table it holds about
+3,550 cells (lane 0's CDR and framer 2,500, ``cfg_dec`` 700, ``clk_rst`` 150, and about 200 cells of
+the register write path and fault logic), about 11.5% of 31,000 (estimate). This is close to the
+budget, and the window is therefore chosen with the standby ratio in view. ``clk_mon`` also runs in
+standby, on the reference clock.
+
+Standby and full-load power are measured on the final netlist with the testbench's activity
+(``test=standby`` and ``test=workload``). The measured figures and the always-on cell count are kept
+in the run records.
+
+Sign-off
+--------
+
+The chip is judged by the installed ``signoff`` command with the specification's limits for
+level ``rumba_rx``, in modes func and shift. The project's own short scripts cover what the
+command does not measure: the phase loop, standby power against full load, a scan shift
+simulation through every chain, a four-state reset simulation in which no control output is
+unknown after reset, a check of the placed floorplan against this plan (utilization, halo and
+keep-outs, pin sides, SRAM orientation, chains and routing layers), and the macro-interface
+timing report. Slack, drop, power and cell counts come from these runs and are kept in the run
+records. A miss stays on the pending list with its figure until it is met.
