@@ -498,10 +498,11 @@ Standby
 
 Standby is entered by writing 1 to MODE and left by writing 0.
 
-On entry the chip stops starting new lines (SOL groups are ignored), waits until every line
-already written has been sent with its load strobe and the deskew is empty, then holds lanes 1 to
-3, the pixel path and the port domain in reset, clears ``lane_en[3:1]`` at the macro and closes
-their clock gates. The wait is bounded by two line periods (5,334 cycles). When it expires, the
+On entry the chip stops starting new lines (SOL groups are ignored), waits until the line being
+received has been written and every line written has been sent with its load strobe, then holds
+lanes 1 to 3, the pixel path and the port domain in reset, which also empties the deskew, clears
+``lane_en[3:1]`` at the macro and closes their clock gates. The deskew is not waited for, because
+with skewed lanes the earliest lane's buffer always holds symbols of the next blanking. The wait is bounded by two line periods (5,334 cycles). When it expires, the
 unfinished line is discarded, the deskew flushed and the entry goes on. In standby lane 0 stays
 locked on TRAIN, every output is static, register packets are taken and downstream packets are
 dropped with the configuration-drop cause.
