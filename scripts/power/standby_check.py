@@ -1,0 +1,488 @@
+#!/usr/bin/env python3
+"""Standby against full-load power of the standard cells, from the testbench's activity."""
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+SCOPE = "power_bench.bench.dut"
+
+STANDBY_LIMIT = 0.18
+FLOP_COVERAGE_MIN = 0.95
+ALWAYS_ON_UNITS = ["u_cdr0", "u_framer0", "u_cfg_dec", "u_cfg_regs", "u_clk_rst", "u_clk_mon", "top"]
+
+# full load runs from the third to the seventh load strobe of test=workload,
+# four line periods after the ports have settled
+FULL_LOAD_FIRST_STROBE = 2
+FULL_LOAD_LINES = 4
+
+# every branch clock but lane 0's must stay still in the standby window
+GATED_CLOCKS = {"clk_lane": [1, 2, 3], "clk_pix": [0], "clk_wr": [0], "clk_colw": [0, 1, 2, 3], "clk_port": [0]}
+
+# standby starts this long after the later of the last load strobe and the
+# last rise of lock, and ends this long before lock falls on the exit
+STANDBY_ENTRY_NS = 2000.0
+STANDBY_EXIT_NS = 500.0
+STANDBY_SHORTEST_NS = 10000.0
+
+
+class CheckError(Exception):
+    pass
+
+
+def log(message):
+    print("standby_check: " + message, flush=True)
+
+
+def run(command, output, cwd=ROOT, env=None):
+    with open(output, "w") as handle:
+        handle.write(" ".join(command) + "\n")
+        handle.flush()
+        result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
+                                env=env)
+    if result.returncode != 0:
+        raise CheckError("%s failed (exit %d), see %s" % (command[0], result.returncode, output))
+
+
+def digest(paths, extra=""):
+    hasher = hashlib.sha256(extra.encode())
+    for path in paths:
+        if not os.path.exists(path):
+            raise CheckError("missing file %s" % path)
+        hasher.update(path.encode())
+        with open(path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                hasher.update(block)
+    return hasher.hexdigest()
+
+
+def is_done(stamp, key):
+    return os.path.exists(stamp) and open(stamp).read() == key
+
+
+def mark_done(stamp, key):
+    with open(stamp, "w") as handle:
+        handle.write(key)
+
+
+# sources
+
+WINDOW_PATTERN = re.compile(r"(localparam\s+int\s+CDR_WINDOW_UI\s*=\s*)(\d+)(\s*;)")
+
+
+def repository_window():
+    package = os.path.join(ROOT, "rtl", "rumba_pkg.sv")
+    found = WINDOW_PATTERN.search(open(package).read())
+    if not found:
+        raise CheckError("CDR_WINDOW_UI not found in %s" % package)
+    return int(found.group(2))
+
+
+def design_sources(build, window):
+    with open(os.path.join(ROOT, "design.json")) as handle:
+        design = json.load(handle)
+    files = [os.path.join(ROOT, name) for name in design["files"]]
+    bench = [os.path.join(ROOT, name) for name in design["bench"]["files"]]
+    if window == repository_window():
+        return files, bench
+
+    # another window is built from a copy, so the repository stays as it is
+    copy = os.path.join(build, "rtl")
+    os.makedirs(copy, exist_ok=True)
+    copied = []
+    for path in files:
+        text = open(path).read()
+        if os.path.basename(path) == "rumba_pkg.sv":
+            text = WINDOW_PATTERN.sub(lambda match: match.group(1) + str(window) + match.group(3), text)
+        target = os.path.join(copy, os.path.basename(path))
+        if not os.path.exists(target) or open(target).read() != text:
+            with open(target, "w") as handle:
+                handle.write(text)
+        copied.append(target)
+    return copied, bench
+
+
+def bench_models(build_root):
+    out = os.path.join(build_root, "so")
+    models = os.path.join(out, "design", "bench", "models.sv")
+    run(["signoff", "run", "signoff/rumba_rx.toml", "--only", "design", "--out", out, "-j", "4"],
+        os.path.join(build_root, "signoff_design.log"))
+    if not os.path.exists(models):
+        raise CheckError("signoff left no bench models in %s" % models)
+    return models
+
+
+# simulation
+
+def trace_config(build, bench_file):
+    """Tracing is kept to the design's instance, because tracing the testbench's
+    own variables stops Verilator with an internal error."""
+    lines = open(bench_file).read().split("\n")
+    first = last = None
+    for number, line in enumerate(lines, 1):
+        if first is None and re.match(r"\s*rumba_rx\s+dut\s*\(", line):
+            first = number
+        elif first is not None and re.match(r"\s*\);", line):
+            last = number
+            break
+    if first is None or last is None:
+        raise CheckError("no rumba_rx instance named dut in %s" % bench_file)
+    config = os.path.join(build, "trace.vlt")
+    name = os.path.basename(bench_file)
+    with open(config, "w") as handle:
+        handle.write("`verilator_config\n")
+        handle.write('tracing_off -file "*/%s" -lines 1-%d\n' % (name, first - 1))
+        handle.write('tracing_off -file "*/%s" -lines %d-%d\n' % (name, last + 1, len(lines) + 1))
+    return config
+
+
+def build_bench(build, files, bench, models):
+    sim = os.path.join(build, "sim")
+    os.makedirs(sim, exist_ok=True)
+    binary = os.path.join(sim, "obj", "bench")
+    harness = os.path.join(HERE, "power_bench.sv")
+    config = trace_config(sim, bench[0])
+    sources = files[:1] + [models] + files[1:] + bench + [harness]
+    command = ["verilator", "--binary", "--timing", "--trace", "-j", "4",
+               "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
+               "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",
+               "--Mdir", os.path.join(sim, "obj"), "--top-module", "power_bench", "-o", "bench",
+               "-I" + os.path.join(ROOT, "tb"), "-I" + os.path.dirname(files[-1]), "-I" + ROOT,
+               config] + sources
+    stamp = os.path.join(sim, "build.done")
+    key = digest(sources + [config], " ".join(command))
+    if is_done(stamp, key) and os.path.exists(binary):
+        return binary
+    log("building the traced testbench")
+    run(command, os.path.join(sim, "build.log"))
+    mark_done(stamp, key)
+    return binary
+
+
+def simulate(binary, test, output, dump=None):
+    command = [binary, "+verilator+seed+1", "+test=" + test, "+period_ns=33.333"]
+    if dump:
+        vcd, start, end = dump
+        command += ["+dump=" + vcd, "+from_ns=%.3f" % start, "+to_ns=%.3f" % end]
+    run(command, output)
+    return open(output).read()
+
+
+def bench_events(text, test):
+    if "BENCH PASS" not in text:
+        raise CheckError("test=%s does not pass on the traced build" % test)
+    strobes = [float(value) for value in re.findall(r"power: col_load at ([\d.]+)", text)]
+    locks = [(int(level), float(time)) for level, time in re.findall(r"power: lock (\d) at ([\d.]+)", text)]
+    quiet = [(float(a), float(b)) for a, b in re.findall(r"power: columns quiet from ([\d.]+) to ([\d.]+)", text)]
+    return strobes, locks, quiet
+
+
+def full_load_window(strobes, locks):
+    needed = FULL_LOAD_FIRST_STROBE + FULL_LOAD_LINES + 1
+    if len(strobes) < needed:
+        raise CheckError("test=workload gives %d load strobes, %d are needed" % (len(strobes), needed))
+    chosen = strobes[FULL_LOAD_FIRST_STROBE:needed]
+    periods = [b - a for a, b in zip(chosen, chosen[1:])]
+    if max(periods) > 1.02 * min(periods):
+        raise CheckError("line periods %s are not steady" % ", ".join("%.0f" % p for p in periods))
+    for level, time in locks:
+        if chosen[0] <= time <= chosen[-1]:
+            raise CheckError("lock changes at %.1f ns inside the full-load window" % time)
+    return chosen[0], chosen[-1]
+
+
+def standby_window(strobes, locks, quiet):
+    candidates = []
+    for index, (level, fall) in enumerate(locks):
+        if level != 0 or fall == 0.0:
+            continue
+        rises = [time for lvl, time in locks[:index] if lvl == 1]
+        earlier = [time for time in strobes if time < fall]
+        if not rises or not earlier:
+            continue
+        start = max(rises[-1], earlier[-1]) + STANDBY_ENTRY_NS
+        end = fall - STANDBY_EXIT_NS
+        if end - start < STANDBY_SHORTEST_NS:
+            continue
+        if not any(a <= start and end <= b for a, b in quiet):
+            continue
+        candidates.append((end - start, start, end))
+    if not candidates:
+        raise CheckError("no standby stretch found in the run's pin activity")
+    _, start, end = max(candidates)
+    return start, end
+
+
+def parse_window(text):
+    try:
+        start, end = (float(value) for value in text.split(":"))
+    except ValueError:
+        raise CheckError("a window is given as FROM_NS:TO_NS, not %r" % text)
+    if end <= start:
+        raise CheckError("window %s ends before it starts" % text)
+    return start, end
+
+
+def gated_clock_edges(vcd):
+    """Edges of the gated branch clocks in an RTL dump, by name and bit."""
+    scope = []
+    wanted = {}
+    edges = {}
+    previous = {}
+    with open(vcd) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$scope":
+                scope.append(words[2])
+            elif words[0] == "$upscope":
+                scope.pop()
+            elif words[0] == "$var" and ".".join(scope) == SCOPE and words[4] in GATED_CLOCKS:
+                wanted[words[3]] = (words[4], int(words[2]))
+            elif words[0] == "$enddefinitions":
+                break
+        missing = sorted(set(GATED_CLOCKS) - {name for name, width in wanted.values()})
+        if missing:
+            raise CheckError("%s holds no %s" % (vcd, ", ".join(missing)))
+        for line in handle:
+            if line[0] in "bB":
+                value, ident = line[1:].split()
+            elif line[0] in "01xzXZ":
+                value, ident = line[0], line[1:].strip()
+            else:
+                continue
+            if ident not in wanted:
+                continue
+            name, width = wanted[ident]
+            value = value.rjust(width, "0")
+            old = previous.get(ident)
+            previous[ident] = value
+            if old is None:
+                continue
+            for bit in GATED_CLOCKS[name]:
+                if old[width - 1 - bit] != value[width - 1 - bit]:
+                    key = name if width == 1 else "%s[%d]" % (name, bit)
+                    edges[key] = edges.get(key, 0) + 1
+    return edges
+
+
+# netlist
+
+def synthesize(build, files):
+    out = os.path.join(build, "synth")
+    os.makedirs(out, exist_ok=True)
+    script = os.path.join(HERE, "synth.tcl")
+    views = os.path.join(ROOT, "views")
+    sources = [path for path in files if os.path.basename(path) != "rx_afe.sv"]
+    netlist = os.path.join(out, "rumba_rx.v")
+    stamp = os.path.join(out, "synth.done")
+    key = digest(sources + [script, os.path.join(views, "rx_afe_typ.lib")])
+    if is_done(stamp, key) and os.path.exists(netlist):
+        return out
+    log("synthesizing the hierarchical netlist")
+    env = dict(os.environ, TMPDIR="/tmp", POWER_OUT=out, POWER_VIEWS=views,
+               POWER_SOURCES=" ".join(sources))
+    run(["yosys", "-c", script], os.path.join(out, "yosys.log"), env=env)
+    mark_done(stamp, key)
+    return out
+
+
+# power
+
+def measure(name, build, binary, test, window, synth):
+    out = os.path.join(build, name)
+    os.makedirs(out, exist_ok=True)
+    start, end = window
+    vcd = os.path.join(out, "rtl.vcd")
+    pins = os.path.join(out, "pins.vcd")
+    summary = os.path.join(out, "pins.json")
+    report = os.path.join(out, "power.rpt")
+    netlist = os.path.join(synth, "rumba_rx.v")
+    netlist_json = os.path.join(synth, "rumba_rx.json")
+    script = os.path.join(HERE, "power.tcl")
+
+    stamp = os.path.join(out, "dump.done")
+    key = digest([binary], "%s %.3f %.3f" % (test, start, end))
+    if not (is_done(stamp, key) and os.path.exists(vcd)):
+        log("%s: dumping test=%s from %.1f to %.1f ns" % (name, test, start, end))
+        simulate(binary, test, os.path.join(out, "dump.log"), (vcd, start, end))
+        mark_done(stamp, key)
+
+    stamp = os.path.join(out, "pins.done")
+    key = digest([vcd, netlist_json, os.path.join(HERE, "vcd_pins.py")])
+    if not (is_done(stamp, key) and os.path.exists(pins)):
+        run([sys.executable, os.path.join(HERE, "vcd_pins.py"), "--netlist-json", netlist_json,
+             "--scope", SCOPE, "--span-ps", str(int(round((end - start) * 1000.0))),
+             "--summary", summary, vcd, pins], os.path.join(out, "pins.log"))
+        mark_done(stamp, key)
+
+    stamp = os.path.join(out, "power.done")
+    key = digest([pins, netlist, script])
+    if not (is_done(stamp, key) and os.path.exists(report)):
+        log("%s: running OpenSTA" % name)
+        env = dict(os.environ, POWER_NETLIST=netlist, POWER_VCD=pins,
+                   POWER_SCOPE=SCOPE.replace(".", "/"), POWER_VIEWS=os.path.join(ROOT, "views"))
+        run(["sta", "-no_splash", "-exit", script], report, env=env)
+        mark_done(stamp, key)
+
+    with open(summary) as handle:
+        coverage = json.load(handle)
+    result = parse_report(report)
+    if result["annotated"] != coverage["pins"]:
+        raise CheckError("%s: OpenSTA annotated %d pins of the %d in the dump (scope %s)"
+                         % (name, result["annotated"], coverage["pins"], SCOPE))
+    share = coverage["flops_annotated"] / max(coverage["flops"], 1)
+    if share < FLOP_COVERAGE_MIN:
+        raise CheckError("%s: only %d of %d flops (%.1f%%) take their activity from the dump, %.0f%% are needed"
+                         % (name, coverage["flops_annotated"], coverage["flops"], 100 * share,
+                            100 * FLOP_COVERAGE_MIN))
+    result["coverage"] = coverage
+    result["window"] = window
+    return result
+
+
+GROUP_ROW = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+"
+                       r"(\S+)\s+(\S+)\s+(\S+)\s+(\S+)")
+UNIT_ROW = re.compile(r"^(stdcell|macro|pad)\s+(\S+)\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$")
+
+
+def parse_report(path):
+    text = open(path).read()
+    found = re.search(r"Annotated (\d+) pin activities", text)
+    if not found:
+        raise CheckError("no annotation count in %s" % path)
+    groups = {}
+    units = {}
+    in_units = False
+    finished = False
+    for line in text.split("\n"):
+        if line.startswith("Unit power"):
+            in_units = True
+            continue
+        if line.startswith("End of unit power"):
+            finished = True
+            break
+        row = GROUP_ROW.match(line)
+        if row and not in_units:
+            groups[row.group(1)] = [float(value) for value in row.groups()[1:]]
+            continue
+        row = UNIT_ROW.match(line)
+        if row and in_units:
+            kind, unit = row.group(1), row.group(2)
+            units[(kind, unit)] = [int(row.group(3))] + [float(value) for value in row.groups()[3:]]
+    missing = [name for name in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+               if name not in groups]
+    if missing or not finished or not units:
+        raise CheckError("%s is incomplete (%s)" % (path, ", ".join(missing) or "unit table"))
+    stdcell = sum(values[4] for (kind, unit), values in units.items() if kind == "stdcell")
+    grouped = sum(groups[name][3] for name in ("Sequential", "Combinational", "Clock"))
+    if abs(stdcell - grouped) > 0.01 * max(grouped, 1e-12):
+        raise CheckError("%s: unit rows add up to %.4g W, the groups to %.4g W" % (path, stdcell, grouped))
+    return {"annotated": int(found.group(1)), "groups": groups, "units": units, "stdcell": stdcell}
+
+
+# report
+
+def milliwatts(value):
+    return "%.3f" % (value * 1e3)
+
+
+def print_summary(window_ui, full, standby, ratio):
+    units = sorted({unit for kind, unit in full["units"] if kind == "stdcell"},
+                   key=lambda unit: (unit != "top", unit))
+    print()
+    print("CDR_WINDOW_UI = %d, typical corner, standard cells only" % window_ui)
+    print()
+    print("%-12s %7s %11s %11s" % ("unit", "cells", "full mW", "standby mW"))
+    for unit in units:
+        cells = full["units"][("stdcell", unit)][0]
+        marker = " *" if unit in ALWAYS_ON_UNITS else ""
+        print("%-12s %7d %11s %11s%s" % (unit, cells, milliwatts(full["units"][("stdcell", unit)][4]),
+                                        milliwatts(standby["units"][("stdcell", unit)][4]), marker))
+    total_cells = sum(full["units"][("stdcell", unit)][0] for unit in units)
+    always_on = sum(full["units"][("stdcell", unit)][0] for unit in units if unit in ALWAYS_ON_UNITS)
+    print("%-12s %7d %11s %11s" % ("total", total_cells, milliwatts(full["stdcell"]),
+                                   milliwatts(standby["stdcell"])))
+    print()
+    print("always-on cells (*): %d of %d, %.1f%%" % (always_on, total_cells, 100.0 * always_on / total_cells))
+    for name, result in (("full load", full), ("standby", standby)):
+        groups = result["groups"]
+        coverage = result["coverage"]
+        print("%-9s %.1f to %.1f ns: sequential %s, combinational %s, clock %s mW; "
+              "%d of %d flops annotated"
+              % (name, result["window"][0], result["window"][1], milliwatts(groups["Sequential"][3]),
+                 milliwatts(groups["Combinational"][3]), milliwatts(groups["Clock"][3]),
+                 coverage["flops_annotated"], coverage["flops"]))
+    print("The clock network is ideal: the clock gates, the root mux and the load of every clock")
+    print("pin are in these figures, the buffers of the clock tree are not.")
+    print()
+    print("standby %s mW of full load %s mW: %.1f%% (limit %.0f%%)"
+          % (milliwatts(standby["stdcell"]), milliwatts(full["stdcell"]), 100 * ratio, 100 * STANDBY_LIMIT))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--window-ui", type=int, help="CDR_WINDOW_UI for a build copy of the RTL")
+    parser.add_argument("--standby-test", default="standby")
+    parser.add_argument("--standby-window", help="FROM_NS:TO_NS in place of the one found from the pins")
+    parser.add_argument("--full-load-window", help="FROM_NS:TO_NS in place of the one found from the pins")
+    options = parser.parse_args()
+
+    build_root = os.path.join(ROOT, "build", "power")
+    try:
+        window_ui = options.window_ui or repository_window()
+        build = os.path.join(build_root, "w%d" % window_ui)
+        os.makedirs(build, exist_ok=True)
+        files, bench = design_sources(build, window_ui)
+
+        models = bench_models(build_root)
+        binary = build_bench(build, files, bench, models)
+
+        workload = simulate(binary, "workload", os.path.join(build, "events_workload.log"))
+        strobes, locks, quiet = bench_events(workload, "workload")
+        if options.full_load_window:
+            full_window = parse_window(options.full_load_window)
+        else:
+            full_window = full_load_window(strobes, locks)
+
+        events = simulate(binary, options.standby_test,
+                          os.path.join(build, "events_%s.log" % options.standby_test))
+        strobes, locks, quiet = bench_events(events, options.standby_test)
+        if options.standby_window:
+            standby_window_ns = parse_window(options.standby_window)
+        else:
+            standby_window_ns = standby_window(strobes, locks, quiet)
+
+        synth = synthesize(build, files)
+        full = measure("full_load", build, binary, "workload", full_window, synth)
+        standby = measure("standby", build, binary, options.standby_test, standby_window_ns, synth)
+        edges = gated_clock_edges(os.path.join(build, "standby", "rtl.vcd"))
+        if edges:
+            raise CheckError("the standby window is not standby, gated clocks toggle (%s)"
+                             % ", ".join("%s %d edges" % item for item in sorted(edges.items())))
+    except (CheckError, OSError, ValueError) as error:
+        log("FAIL: %s" % error)
+        return 1
+
+    if full["stdcell"] <= 0.0:
+        log("FAIL: full-load power is zero")
+        return 1
+    ratio = standby["stdcell"] / full["stdcell"]
+    print_summary(window_ui, full, standby, ratio)
+    if ratio > STANDBY_LIMIT:
+        log("FAIL: standby is %.1f%% of full load, above %.0f%%" % (100 * ratio, 100 * STANDBY_LIMIT))
+        return 1
+    log("PASS: standby is %.1f%% of full load" % (100 * ratio))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
