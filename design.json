@@ -47,7 +47,7 @@
       "+test=resets",
       "+test=sweeps",
       "+test=errors",
-      "+test=review"
+      "+test=hazards"
     ]
   },
   "spec": "doc/interface.rst",
