@@ -1,0 +1,68 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(CURDIR)/build/flow
+NUM_CORES ?= 4
+RESULTS = $(BUILD)/results/ihp-sg13g2/rumba_rx/base
+
+# The platform adds sg13g2_slgcp_1 to its don't-use list, and only a setting on
+# make's command line replaces that list. The pad cells go on it so that
+# synthesis never uses an input pad as a buffer.
+DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*
+
+ORFS = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(BUILD) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth floorplan place cts route gds check-floorplan clean-flow
+
+synth:
+	TMPDIR=/tmp $(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+gds: route
+	$(ORFS) finish
+
+check-floorplan:
+	openroad -exit -no_splash -python scripts/check_floorplan.py \
+	  --odb $(RESULTS)/3_place.odb --config flow/config.mk --pads flow/pad_table.csv
+
+clean-flow:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports
+
+# timing by mode and corner
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+IO_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io
+LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib \
+            views/rx_afe_slow.lib $(IO_LIB)_slow_1p08V_3p0V_125C.lib
+LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib \
+            views/rx_afe_fast.lib $(IO_LIB)_fast_1p32V_3p6V_m40C.lib
+STAGE ?= 3_place
+TIMING_REPORTS = $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/timing
+
+.PHONY: timing image
+timing:
+	mkdir -p $(TIMING_REPORTS)
+	$(foreach mode,func shift,$(foreach corner,slow fast, \
+	  TIMING_MODE=$(mode) TIMING_CORNER=$(corner) TIMING_LIBS="$(LIBS_$(corner))" \
+	  TIMING_ODB=$(RESULTS)/$(STAGE).odb TIMING_SDC=constraints/$(mode).sdc FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash flow/mode_timing.tcl > $(TIMING_REPORTS)/$(STAGE)_$(mode)_$(corner).rpt 2>&1 || exit 1;))
+
+image:
+	echo "read_db $(RESULTS)/$(STAGE).odb; write_def $(BUILD)/$(STAGE).def" | openroad -exit -no_splash
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/$(STAGE).def runs/rumba_rx_$(STAGE).png \
+	  $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef views/rx_afe.lef

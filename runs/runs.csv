@@ -1,0 +1,10 @@
+run,stage,mode,corner,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+first_placement,synth,func,slow,,,,,,319672
+first_placement,place,func,slow,-1.575,-21.148,-0.401,0.099,,397787
+first_placement,place,func,fast,1.993,0.000,-0.169,0.099,,397787
+first_placement,place,shift,slow,-4.382,-1863.216,-0.401,0.099,,397787
+first_placement,place,shift,fast,2.515,0.000,-0.169,0.099,,397787
+test_pins_free,place,func,slow,-2.236,-25.973,-0.407,0.099,,398629
+test_pins_free,place,func,fast,1.687,0.000,-0.169,0.099,,398629
+test_pins_free,place,shift,slow,-1.112,-1.423,-0.407,0.099,,398629
+test_pins_free,place,shift,fast,3.111,0.000,-0.169,0.099,,398629

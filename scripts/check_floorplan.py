@@ -1,0 +1,256 @@
+import argparse
+import csv
+import re
+import sys
+
+import odb
+
+AFE_MASTER = "rx_afe"
+SRAM_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+MAX_UTILIZATION = 53.0
+AFE_INSET_UM = 60.0
+AFE_HALO_UM = 40.0
+CHANNEL_UM = (100.0, 140.0)
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SCAN_CHAINS = 3
+
+failures = []
+
+
+def check(condition, message):
+    print(("pass  " if condition else "FAIL  ") + message)
+    if not condition:
+        failures.append(message)
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def distance(box, other):
+    dx = max(other.xMin() - box.xMax(), box.xMin() - other.xMax(), 0)
+    dy = max(other.yMin() - box.yMax(), box.yMin() - other.yMax(), 0)
+    return max(dx, dy)
+
+
+def side_of(box, die):
+    distances = {
+        "west": box.xMin() - die.xMin(),
+        "east": die.xMax() - box.xMax(),
+        "south": box.yMin() - die.yMin(),
+        "north": die.yMax() - box.yMax(),
+    }
+    return min(distances, key=distances.get)
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--odb", required=True)
+parser.add_argument("--config", required=True)
+parser.add_argument("--pads", required=True)
+arguments = parser.parse_args()
+
+db = odb.dbDatabase.create()
+odb.read_db(db, arguments.odb)
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+core = block.getCoreArea()
+insts = list(block.getInsts())
+
+# utilization
+core_area = core.dx() * core.dy() / dbu**2
+used = 0.0
+for inst in insts:
+    master = inst.getMaster()
+    if master.isPad() or master.isCover() or master.getType() == "CORE_SPACER":
+        continue
+    used += master.getWidth() * master.getHeight() / dbu**2
+utilization = 100.0 * used / core_area
+check(utilization <= MAX_UTILIZATION,
+      f"utilization {utilization:.1f}% (cells and macros over the core), limit {MAX_UTILIZATION}%")
+
+# receiver macro
+afes = [inst for inst in insts if inst.getMaster().getName() == AFE_MASTER]
+check(len(afes) == 1, f"one {AFE_MASTER} instance, found {len(afes)}")
+if afes:
+    afe = afes[0]
+    box = afe.getBBox()
+    check(afe.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"),
+          f"{afe.getName()} is fixed ({afe.getPlacementStatus()})")
+    check(afe.getOrient() == "R0", f"{afe.getName()} orientation {afe.getOrient()}")
+    inset_west = (box.xMin() - core.xMin()) / dbu
+    inset_south = (box.yMin() - core.yMin()) / dbu
+    check(min(inset_west, inset_south) >= AFE_INSET_UM,
+          f"{afe.getName()} inset {inset_west:.1f} um west, {inset_south:.1f} um south, at least {AFE_INSET_UM}")
+    halo = AFE_HALO_UM * dbu
+    near_cells = [inst.getName() for inst in insts
+                  if inst != afe and not inst.getMaster().isPad() and not inst.getMaster().isCover()
+                  and distance(box, inst.getBBox()) < halo]
+    check(not near_cells, f"no cell within {AFE_HALO_UM} um of {afe.getName()} ({len(near_cells)} found: {near_cells[:5]})")
+    near_shapes = []
+    for name in ("VDD", "VSS"):
+        net = block.findNet(name)
+        if net is None:
+            continue
+        for wire in net.getSWires():
+            for shape in wire.getWires():
+                if not shape.isVia() and distance(box, shape) < halo:
+                    near_shapes.append((name, shape.getTechLayer().getName(), shape.xMin() / dbu, shape.yMin() / dbu))
+    check(not near_shapes,
+          f"no VDD or VSS shape within {AFE_HALO_UM} um of {afe.getName()} ({len(near_shapes)} found: {near_shapes[:3]})")
+    blocked = set()
+    for obstruction in block.getObstructions():
+        shape = obstruction.getBBox()
+        if (shape.xMin() <= box.xMin() and shape.yMin() <= box.yMin()
+                and shape.xMax() >= box.xMax() and shape.yMax() >= box.yMax()):
+            blocked.add(shape.getTechLayer().getName())
+    missing = [layer for layer in SIGNAL_LAYERS if layer not in blocked]
+    check(not missing, f"routing blockage over {afe.getName()} on {', '.join(SIGNAL_LAYERS)} (missing: {missing})")
+
+# line buffer macros
+pairs = {}
+for inst in insts:
+    if inst.getMaster().getName() != SRAM_MASTER:
+        continue
+    match = re.search(r"u_col(\d)\W+u_bank(\d)", inst.getName())
+    check(match is not None, f"{inst.getName()} belongs to a column port")
+    if match:
+        pairs.setdefault(int(match.group(1)), {})[int(match.group(2))] = inst
+check(sorted(pairs) == [0, 1, 2, 3] and all(sorted(pair) == [0, 1] for pair in pairs.values()),
+      "eight line buffer macros, banks 0 and 1 of ports 0 to 3")
+for port, pair in sorted(pairs.items()):
+    if sorted(pair) != [0, 1]:
+        continue
+    upper, lower = pair[0], pair[1]
+    check(upper.getOrient() == "R0" and lower.getOrient() == "MX",
+          f"port {port}: bank 0 {upper.getOrient()} (R0), bank 1 {lower.getOrient()} (MX)")
+    channel = (upper.getBBox().yMin() - lower.getBBox().yMax()) / dbu
+    aligned = upper.getBBox().xMin() == lower.getBBox().xMin()
+    check(aligned and CHANNEL_UM[0] <= channel <= CHANNEL_UM[1],
+          f"port {port}: banks face each other across a {channel:.1f} um channel")
+north_y = {port: pairs[port][0].getBBox().yMax() for port in (0, 1) if port in pairs and 0 in pairs[port]}
+east_x = {port: pairs[port][0].getBBox().xMax() for port in (2, 3) if port in pairs and 0 in pairs[port]}
+if len(north_y) == 2 and len(east_x) == 2:
+    check(max(north_y.values()) == min(north_y.values()), "ports 0 and 1 side by side along the north edge")
+    check(max(east_x.values()) == min(east_x.values())
+          and pairs[3][1].getBBox().yMin() > pairs[2][0].getBBox().yMax(),
+          "ports 2 and 3 stacked along the east edge")
+    corner_free = all(inst.getBBox().xMax() <= pairs[3][0].getBBox().xMin()
+                      or inst.getBBox().yMax() <= pairs[3][0].getBBox().yMax()
+                      for pair in pairs.values() for inst in pair.values())
+    check(corner_free, "north-east corner free of macros")
+
+# pads
+rows = list(csv.DictReader(open(arguments.pads)))
+check(len(rows) == 88, f"pad table holds {len(rows)} pads")
+order = {}
+for row in rows:
+    inst = block.findInst(row["instance"])
+    if inst is None:
+        check(False, f"pad {row['number']} {row['instance']} in the layout")
+        continue
+    side = side_of(inst.getBBox(), die)
+    if side != row["side"] or inst.getMaster().getName() != row["cell"]:
+        check(False, f"pad {row['instance']} ({row['function']}) is a {inst.getMaster().getName()} "
+                     f"on the {side} side, table says {row['cell']} {row['side']}")
+    box = inst.getBBox()
+    along = box.xMin() if row["side"] in ("north", "south") else box.yMin()
+    order.setdefault(row["side"], []).append((int(row["order"]), along))
+    port = block.findBTerm(row["function"])
+    if port is not None:
+        pins = [iterm.getInst().getName() for iterm in port.getNet().getITerms()]
+        if row["instance"] not in pins:
+            check(False, f"pad port {row['function']} not on pad {row['instance']}")
+for side, entries in sorted(order.items()):
+    positions = [along for _, along in sorted(entries)]
+    check(positions == sorted(positions), f"{side} pads in table order")
+check(not [failure for failure in failures if failure.startswith("pad ")], "every pad on its table side")
+
+# scan chains
+scan_flops = [inst for inst in insts if inst.getMaster().findMTerm("SCD") is not None]
+plain_flops = [inst.getName() for inst in insts
+               if inst.getMaster().findMTerm("SCD") is None and inst.getMaster().findMTerm("RESET_B") is not None
+               and inst.getMaster().findMTerm("CLK") is not None]
+check(not plain_flops, f"every flop has scan ({len(plain_flops)} without: {plain_flops[:3]})")
+
+
+def pad_core_net(port_name):
+    port = block.findBTerm(port_name)
+    for iterm in port.getNet().getITerms():
+        core_pin = iterm.getInst().findITerm("p2c")
+        if core_pin is not None:
+            return core_pin.getNet()
+    return None
+
+
+def is_repeater(inst):
+    return re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()) is not None
+
+
+def sinks(net):
+    # loads of a net, looking through repair and hold buffers
+    found = []
+    for iterm in net.getITerms() if net is not None else []:
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if is_repeater(inst):
+            for output in inst.getITerms():
+                if output.isOutputSignal():
+                    found += sinks(output.getNet())
+        else:
+            found.append(iterm)
+    return found
+
+
+scan_enable = {iterm.getInst().getName() for iterm in sinks(pad_core_net("scan_en"))
+               if iterm.getMTerm().getName() == "SCE"}
+wrong_enable = [inst.getName() for inst in scan_flops if inst.getName() not in scan_enable]
+check(not wrong_enable, f"scan enable on every scan flop ({len(wrong_enable)} elsewhere: {wrong_enable[:3]})")
+visited = set()
+for index in range(SCAN_CHAINS):
+    net = pad_core_net(f"scan_in[{index}]")
+    length = 0
+    last = None
+    while net is not None:
+        loads = [iterm for iterm in sinks(net)
+                 if iterm.getMTerm().getName() == "SCD" and iterm.getInst().getName() not in visited]
+        if len(loads) != 1:
+            break
+        last = loads[0].getInst()
+        visited.add(last.getName())
+        length += 1
+        net = last.findITerm("Q").getNet()
+    mux = [iterm.getInst().getName() for iterm in sinks(net)
+           if iterm.getMTerm().getName() == "A1" and re.search(rf"u_scan_mux{index}$", iterm.getInst().getName())]
+    check(length > 0 and mux, f"scan chain {index}: scan_in[{index}] through {length} flops to u_scan_mux{index}")
+    if last is not None:
+        check("stage1" not in last.getName(), f"scan chain {index} ends on {last.getName()}, not a synchronizer's first stage")
+check(len(visited) == len(scan_flops), f"chains hold {len(visited)} of {len(scan_flops)} scan flops")
+
+# routing layers
+settings = read_settings(arguments.config)
+check(settings.get("MIN_ROUTING_LAYER") in SIGNAL_LAYERS and settings.get("MAX_ROUTING_LAYER") == "Metal5",
+      f"signal layers {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')} (Metal1 to Metal5)")
+high_wires = set()
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+        continue
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    while True:
+        item = decoder.next()
+        if item == odb.dbWireDecoder.END_DECODE:
+            break
+        layer = decoder.getLayer()
+        if layer is not None and layer.getName() not in SIGNAL_LAYERS:
+            high_wires.add(net.getName())
+check(not high_wires, f"no signal wire above Metal5 ({len(high_wires)} nets: {sorted(high_wires)[:3]})")
+
+print(f"{len(failures)} failed")
+sys.exit(1 if failures else 0)
