@@ -21,7 +21,7 @@ run or check that covers it.
      - high
      - While only TRAIN is sent the stream repeats every 28 UI, and a frame on another rising pair still passes the clock-bit and parity test. With a TRAIN code of 0xA5 and a zero payload, offsets 0, 3, 6, 8 and 25 all pass, and the lanes then frame at different offsets and never meet on SOL. A flat green line (0x00FF00) gives a second valid frame at UI 9.
      - The framer acquires only on the whole TRAIN symbol, matched 8 times in a row at one offset. TRAIN has no matching rotation and at least 8 transitions. A framed lane never re-acquires on data, and the CDR holds its phase on an empty window.
-     - ``test=offsets``, reference model self-test over the 27 rotations
+     - ``test=framing``, reference model self-test over the 27 rotations
    * - DR-2
      - high
      - Ports 2 and 3 were turned by 90 degrees. Their SRAMs' Metal4 supply pins then run parallel to the Metal5 straps, no via lands, four SRAMs float, and the Metal2 signal pins end up on a vertical edge.
@@ -31,7 +31,7 @@ run or check that covers it.
      - high
      - With the register block clocked only by writes, a level soft reset of lane 0 cuts off the only path that could clear it. Because a CRC error or an overrun is not a write, no sticky cause is ever set. Error counters without read-back are dead logic.
      - Written fields sit behind a gate opened by writes, and sticky causes are clocked on set and clear. Soft resets are fixed-length pulses from ``clk_rst``, lane 0 cannot be reset or disabled by a register, and the counters are removed.
-     - ``test=regs``, ``test=errors``
+     - ``test=registers``, ``test=errors``
    * - DR-4
      - high
      - In standby lane 0's CDR and framer, all of ``pkt_dec``, ``clk_rst`` and ``clk_mon`` kept running. That is 4,650 of 26,000 cells (17.9%) and the busiest ones, for an estimated 19 to 27% of full-load power against the 18% limit.
@@ -41,7 +41,7 @@ run or check that covers it.
      - medium
      - One blanking can carry a 214-transfer packet for one port, but a port sends only about 180 in its blanking. Sustained, each line starts about 68 cycles later, and after about 7 lines one is dropped.
      - A port takes at most one packet of up to 16 words a line into a 16-word queue. A packet that does not fit is dropped whole and flagged. Queued words also go out whenever the port is idle.
-     - ``test=queue``
+     - ``test=workload``, ``test=queue``
    * - DR-6
      - medium
      - The macro sat flush against the core edges. The core ring, 4.5 to 16.5 um outside the core, then put supply metal 5 to 30 um from the macro, inside its 40 um halo.
@@ -55,18 +55,18 @@ run or check that covers it.
    * - DR-8
      - medium
      - A standby write landed with the ports at about transfer 80 of 1,152 and froze the pins mid-line. Lanes 1 to 3 dropped with symbols still in the deskew. On exit ``lock`` stayed high and the ports strobed a stale line.
-     - Standby is sequenced. Entry waits for the load strobe and an empty deskew, holds the gated blocks in reset and then closes their gates. Exit enables the lanes, opens the gates and releases the resets after a settling time. ``lock`` is the AND of the enabled lanes' lock.
-     - ``test=standby``
+     - Standby is sequenced. Entry waits for the line being received and the last load strobe, then holds the gated blocks in reset, which empties the deskew, and closes their gates. Exit enables the lanes, opens the gates and releases the resets after a settling time. ``lock`` is the AND of the enabled lanes' lock.
+     - ``test=standby``, ``test=standby_config``
    * - DR-9
      - medium
      - The macro has no PLL-lock pin. A lost ``clk_out`` froze core and ports with ``lock`` high, and ``fault`` could not rise because its only path was a core register. At power-up and restart the core left reset on an unsettled clock.
      - ``fault`` comes from a reference-domain flop ORed with the core causes, and ``lock`` is gated by clock-good. ``clk_mon`` holds the core and port resets until the clock has been in range.
-     - ``test=clockloss``
+     - ``test=clock_loss``
    * - DR-10
      - medium
      - In standby a CRC-good packet for a port's queue reached a gated ``col_port`` and was lost without trace.
      - A downstream packet in standby is dropped with the configuration-drop cause. Register packets are still taken.
-     - ``test=standby``
+     - ``test=standby_config``
    * - DR-11
      - low
      - The kit's supply pads join the ring's core rails and would tie AVDD and AVSS to the core supply.
@@ -109,17 +109,17 @@ follow, with the sections of *Rumba-RX interface* that now define the behaviour.
      - high
      - A lane that frames at a wrong offset while TRAIN is sent stays there, because TRAIN at that offset never gives four broken symbols in a row. After a standby exit such a lane never recovers.
      - A framed lane returns to hunting after 600 symbols without an error-free TRAIN, SOL or IDLE. No rotation of TRAIN or IDLE decodes as a pixel or a known control symbol (sections Framer and Symbols).
-     - ``test=offsets``, reference model self-test
+     - ``test=hazards``, reference model self-test
    * - R2-2
      - high
      - Repeating a bit at a phase wrap inserts wrong data.
      - The wraps are defined. From phase 2 to 0 the new cycle's first pick is dropped (5 bits). From 0 to 2 the previous cycle's sample 17 is put ahead of the six picks (7 bits) (section CDR).
-     - ``test=review``
+     - ``test=hazards``
    * - R2-3
      - medium
      - The clock monitor's soft reset resets the whole core.
      - It restarts only the measurement. Clock-good and the reset hold are flops that only ``rst_n`` resets and only a completed measurement or a loss changes (section Clock monitor).
-     - ``test=resets``
+     - ``test=resets``, ``test=clock_loss``
    * - R2-4
      - medium
      - Standby entry waits forever when a lane loss has broken the line in flight.
@@ -129,9 +129,9 @@ follow, with the sections of *Rumba-RX interface* that now define the behaviour.
      - medium
      - A line start can meet a port that is already sending configuration.
      - The line start is a held request. While it is pending no port starts a burst, and all four ports start once every port is idle (section Column ports).
-     - ``test=queue``
+     - ``test=port_timing``, ``test=hazards``
    * - R2-6
      - high
      - A flat colour can imitate TRAIN and frame a hunting lane at a false offset.
      - TRAIN is chosen so that every rotation starting at another rising pair has K = 1 and an unknown code, checked over all 27 rotations (section Symbols).
-     - ``test=offsets``, reference model self-test
+     - ``test=hazards``, ``test=framing``, reference model self-test

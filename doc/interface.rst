@@ -338,10 +338,12 @@ The registers are written only, by register packets. Status reaches the timing c
        port domain, bit 5 clock monitor
    * - 0x06
      - ECC_INJ
-     - 1:0
-     - 0b00
-     - while bit 0 is set, every pixel word is stored with data bit 0 inverted; bit 1 inverts data
-       bit 1. Both set give an uncorrectable double error.
+     - 11:0
+     - 0x000
+     - bits 4:0 and 10:6 name two bits of the stored word (data bits 23:0, check bits 29:24).
+       While bit 5 is set, every pixel word is stored with the first named bit inverted, and bit
+       11 does the same for the second. A position above 29 inverts nothing, and a bit named
+       twice is inverted once.
 
 Bits not listed are ignored. FAULT_CLR and SOFT_RST are actions and hold no state.
 
@@ -434,15 +436,22 @@ uncorrectable memory error cause, and the pixel is sent as read.
 
 A bank is free, being written, full, or being read. A line whose SOL arrives while the bank that
 it needs is not free is dropped whole and sets the line-overrun cause. A line that ends early
-frees its bank again. Both banks are written and read at the same addresses, so a bank is never
-written while it is read.
+frees its bank again. After a pixel-path reset the next line takes whichever bank is free, and
+it is dropped only when neither is. Both banks are written and read at the same addresses, so a
+bank is never written while it is read.
 
 Clocks and resets
 -----------------
 
 The core clock is ``u_afe/clk_out``. The port clock is the core clock gated to every second
-pulse. The reference clock feeds the macro and the clock monitor. In test mode the clock root
-selects ``ref_clk``, every clock gate is open and the reset synchronizers are bypassed.
+pulse. The reference clock feeds the macro and the clock monitor.
+
+In test mode the clock root selects ``ref_clk``, every clock gate is open and the reset
+synchronizers are bypassed. The core and port clocks are then ``ref_clk`` itself, so the column
+data pins and ``col_load`` change only on its rising edge, and the core takes one sample word in
+four from the receiver macro. A lane is therefore received in test mode only when it sends every
+6-UI group of its stream four times over. The clock monitor counts 32 core cycles a measurement
+and never finds the core clock good, so ``lock`` stays low and the core reset is not held.
 
 Resets
 ~~~~~~

@@ -209,7 +209,7 @@ def registers():
 
     # writes that try to reset and disable lane 0 have no effect
     case.register([(REG_SOFT_RST, 0xFFC0), (REG_LANE_EN, 0x000E)])
-    case.line(case.random_pixels(), 1, packets=[(30, register_packet([(REG_ECC_INJ, 3)]))])
+    case.line(case.random_pixels(), 1, packets=[(30, register_packet([(REG_ECC_INJ, ecc_inject_value(13, 27))]))])
     ecc_slot = case.slot
     case.line(case.random_pixels(), 2, packets=[(30, register_packet([(REG_ECC_INJ, 0)]))])
     clear_slot = case.slot
@@ -233,7 +233,7 @@ def registers():
         case.idle(80)
 
     # a write to an address outside the map drops only that write
-    case.register([(REG_FAULT_EN, 1 << CAUSE_CFG_DROP), (0x07, 0x0001), (REG_ECC_INJ, 1)])
+    case.register([(REG_FAULT_EN, 1 << CAUSE_CFG_DROP), (0x07, 0x0001), (REG_ECC_INJ, ecc_inject_value(2))])
     drop_slot = case.slot
     case.idle(20)
     case.line(case.random_pixels(), 9)
@@ -285,7 +285,7 @@ def queue():
     # packets that are dropped whole: five writes, reserved header bits, cut off
     five_slot = case.slot
     case.line(case.random_pixels(), 3, packets=[
-        (5, register_packet([(REG_TRIM, 1), (REG_TRIM, 2), (REG_TRIM, 3), (REG_TRIM, 4), (REG_ECC_INJ, 3)]))])
+        (5, register_packet([(REG_TRIM, 1), (REG_TRIM, 2), (REG_TRIM, 3), (REG_TRIM, 4), (REG_ECC_INJ, ecc_inject_value(4, 5))]))])
     case.register([(REG_FAULT_CLR, ALL_CAUSES)])
     reserved_slot = case.slot
     case.packet(downstream_packet(0, random_words(case, 3), header_extra=1 << 14))
@@ -322,6 +322,30 @@ def queue():
     return case
 
 
+# In test mode ref_clk drives the core, so every lane group is sent four times over. The run
+# must keep ppm and jitter at 0 from its start, so that each copy fills exactly one clk_out
+# cycle and the copy that the core samples never reaches into the next group.
+def test_mode_packets(case):
+    case.at(case.segment_end - 10)
+    case.guard("lock")
+    case.guard("fault")
+    case.reset(0)
+    case.test_mode(1)
+    case.wait_ref(4)
+    case.guard("lock", 0)
+    case.guard("fault", 0)
+    case.start_segment(repeat=4)
+    case.train(420)
+    case.register([(REG_TRIM, 0x2C4)])
+    for port in (3, 1):
+        words = [0x200 | case.rng.getrandbits(9) for _ in range(5 + 3 * port)]
+        case.packet(downstream_packet(port, words))
+    case.idle(300)
+    case.end_segment()
+    case.wait_ref(10)
+    case.reset(1)
+
+
 def port_timing():
     case = Case("port_timing", seed=5, skew=(0, 10, 20, 30))
     case.fault_free = True
@@ -346,6 +370,9 @@ def port_timing():
     case.idle(700)
 
     release(case)
+
+    # test mode: lock stays low, and packets are taken and sent on rising edges of ref_clk
+    test_mode_packets(case)
     case.end()
     return case
 
@@ -521,7 +548,7 @@ def standby_config():
     standby_slot = case.slot
     case.packet(downstream_packet(2, random_words(case, 4)), lanes_train=True)
     case.train(20)
-    case.packet(register_packet([(REG_ECC_INJ, 3), (REG_SOFT_RST, RST_PORT)]), lanes_train=True)
+    case.packet(register_packet([(REG_ECC_INJ, ecc_inject_value(8, 24)), (REG_SOFT_RST, RST_PORT)]), lanes_train=True)
     case.train(100)
     case.packet(register_packet([(REG_FAULT_CLR, ALL_CAUSES)]), lanes_train=True)
     second_clear_slot = case.slot
@@ -574,10 +601,14 @@ def resets():
 
     # pixel path while lanes 1 to 3 still carry the end of the line; ECC_INJ keeps
     # its value through the reset, so the next line is sent with two bits inverted
-    case.register([(REG_FAULT_EN, ALL_CAUSES & ~(1 << CAUSE_ECC)), (REG_ECC_INJ, 3)])
+    case.register([(REG_FAULT_EN, ALL_CAUSES & ~(1 << CAUSE_ECC)), (REG_ECC_INJ, ecc_inject_value(0, 1))])
     pixel_slot = case.slot
     case.line(case.random_pixels(), 4, packets=[(0, register_packet([(REG_SOFT_RST, RST_PIXEL)]))])
-    case.line(case.random_pixels(), 5, packets=[(20, register_packet([(REG_ECC_INJ, 0)]))])
+
+    # a second pixel-path reset once line 5 is written, so that line 6 arrives while line 5 is
+    # still sent and must take the other bank
+    case.line(case.random_pixels(), 5, period=520,
+              packets=[(14, register_packet([(REG_ECC_INJ, 0), (REG_SOFT_RST, RST_PIXEL)]))])
     case.line(case.random_pixels(), 6)
     case.register([(REG_FAULT_CLR, ALL_CAUSES), (REG_FAULT_EN, ALL_CAUSES)])
 
@@ -595,7 +626,7 @@ def resets():
         case.line(case.random_pixels(), 20 + lane)
 
     # rst_n in mid-line, after registers that it must restore
-    case.register([(REG_FAULT_EN, 0), (REG_ECC_INJ, 3)])
+    case.register([(REG_FAULT_EN, 0), (REG_ECC_INJ, ecc_inject_value(17, 28))])
     case.idle(10)
     case.line(case.random_pixels(), 30)
     reset_slot = case.slot + 300
@@ -711,9 +742,13 @@ def sweeps():
     return case
 
 
+# lines of the memory error tests, short enough to save time and long enough for a full read
+ECC_PERIOD = 520
+
+
 def errors():
     case = Case("errors", seed=12, skew=(0, 70, 140, 35))
-    power_up(case, ppm=-80.0, jitter=0.08)
+    power_up(case, ppm=-80.0, jitter=0.08, watchdog_us=1500)
     case.register([(REG_FAULT_EN, 1 << CAUSE_SYMBOL)])
     case.idle(20)
 
@@ -747,20 +782,32 @@ def errors():
 
     # crc error: the packet is dropped whole
     crc_slot = case.slot
-    case.register([(REG_ECC_INJ, 3)], crc_error=True)
+    case.register([(REG_ECC_INJ, ecc_inject_value(0, 1))], crc_error=True)
     case.line(case.random_pixels(), 4)
-    case.register([(REG_FAULT_CLR, ALL_CAUSES), (REG_FAULT_EN, ALL_CAUSES)])
+
+    # a single error at every stored bit is corrected without a fault, the two fields taking turns
+    singles = [ecc_inject_value(p) if p % 2 == 0 else ecc_inject_value(None, p) for p in range(30)]
+    case.register([(REG_FAULT_CLR, ALL_CAUSES), (REG_FAULT_EN, ALL_CAUSES), (REG_ECC_INJ, singles[0])])
     clear4 = case.slot
+    doubles = [(1, 0), (27, 26), (29, 22), (7, 25), (12, 18)]
+    settings = singles[1:] + [ecc_inject_value(*doubles[0])]
+    for number, setting in enumerate(settings):
+        case.line(case.random_pixels(), 40 + number, period=ECC_PERIOD,
+                  packets=[(12, register_packet([(REG_ECC_INJ, setting)]))])
 
-    # single errors are corrected without a fault
-    case.register([(REG_ECC_INJ, 1)])
-    case.line(case.random_pixels(), 5, packets=[(20, register_packet([(REG_ECC_INJ, 2)]))])
-    case.line(case.random_pixels(), 6, packets=[(20, register_packet([(REG_ECC_INJ, 3), (REG_FAULT_EN, 1 << CAUSE_ECC)]))])
-    double_slot = case.slot
-
-    # double errors are sent as read, with a fault
-    case.line(case.random_pixels(), 7, packets=[(20, register_packet([(REG_ECC_INJ, 0)]))])
-    case.line(case.random_pixels(), 8)
+    # double errors are sent as read with a fault, each followed by a line that clears it and
+    # names no bit, one bit twice, or one bit above 29
+    between = [ecc_inject_value(30, 31), ecc_inject_value(9, 9), ecc_inject_value(31, 14), ecc_inject_value(None, 30), 0]
+    double_slots = []
+    for number in range(len(doubles)):
+        start = case.slot
+        case.line(case.random_pixels(), 80 + number, period=ECC_PERIOD,
+                  packets=[(12, register_packet([(REG_ECC_INJ, between[number])]))])
+        following = ecc_inject_value(*doubles[number + 1]) if number + 1 < len(doubles) else 0
+        cleared = case.slot + 1 + DATA_SYMBOLS + 20
+        case.line(case.random_pixels(), 90 + number, period=ECC_PERIOD,
+                  packets=[(12, register_packet([(REG_FAULT_CLR, ALL_CAUSES), (REG_ECC_INJ, following)]))])
+        double_slots.append((start, cleared))
     case.register([(REG_FAULT_CLR, ALL_CAUSES), (REG_FAULT_EN, 1 << CAUSE_OVERRUN)])
     clear5 = case.slot
 
@@ -791,9 +838,14 @@ def errors():
     case.at(clear4 + 2)
     case.wait_pin("fault", 0, SETTLE_NS)
     case.guard("fault", 0)
-    case.at(double_slot + 400)
+    for start, cleared in double_slots:
+        case.at(start + DATA_SYMBOLS)
+        case.guard("fault")
+        case.wait_pin("fault", 1, symbols_ns(40) + SETTLE_NS)
+        case.at(cleared)
+        case.wait_pin("fault", 0, SETTLE_NS)
+        case.guard("fault", 0)
     case.guard("fault")
-    case.wait_pin("fault", 1, symbols_ns(300) + SETTLE_NS)
     case.at(clear5 + 2)
     case.wait_pin("fault", 0, SETTLE_NS)
     case.at(overrun_slot)
@@ -836,6 +888,19 @@ def hazards():
     case.idle(10)
     case.line(flat(imitation), 1)
 
+    # Lanes 1 to 3 go quiet, which loses their lock, and then carry runs of three TRAIN symbols
+    # between quiet gaps. A run is too short to lock a CDR, so once the first loss is cleared no
+    # lane loses lock again.
+    quiet = [0] * 20 + ([TRAIN] * 3 + [0] * 10) * 12
+    clear = register_packet([(REG_FAULT_CLR, ALL_CAUSES)])
+    lane0 = [TRAIN] * 26 + clear.symbols
+    lane0 += [TRAIN] * (len(quiet) - len(lane0))
+    quiet_slot = case.slot
+    case.emit([lane0, quiet, quiet, quiet])
+    case.events.append((case.time_of(quiet_slot + 26 + len(clear.symbols)), "packet", clear))
+    resume_slot = case.slot
+    case.train(400)
+
     # a line start meeting a configuration burst on port 2
     for number, words in ((2, 4), (3, 1), (4, 4)):
         packet = downstream_packet(2, random_words(case, words))
@@ -871,6 +936,15 @@ def hazards():
     case.at(retrained_slot + 2)
     case.wait_pin("fault", 0, SETTLE_NS)
     case.guard("fault", 0)
+    case.at(quiet_slot)
+    case.guard("lock")
+    case.guard("fault")
+    case.at(quiet_slot + 26 + len(clear.symbols) + 2)
+    case.wait_pin("fault", 0, SETTLE_NS)
+    case.guard("fault", 0)
+    case.at(resume_slot)
+    case.wait_pin("lock", 1, symbols_ns(420))
+    case.guard("lock", 1)
     case.at(wrap_slots[0])
     case.ppm(400.0)
     case.at(wrap_slots[2])

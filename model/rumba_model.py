@@ -232,10 +232,41 @@ def secded_decode(word):
     return pixel, "uncorrectable"
 
 
+# ECC_INJ holds two 5-bit positions, each with its enable bit above it
+def injected_bits(ecc_inject):
+    mask = 0
+    for field in (ecc_inject & 0x3F, (ecc_inject >> 6) & 0x3F):
+        if field & 0x20:
+            mask |= 1 << (field & 0x1F)
+    return mask & 0x3FFFFFFF
+
+
+def ecc_inject_value(first=None, second=None):
+    value = 0
+    if first is not None:
+        value |= 0x20 | first
+    if second is not None:
+        value |= (0x20 | second) << 6
+    return value
+
+
 def stored_pixel(pixel, ecc_inject):
-    word = secded_encode(pixel) ^ (ecc_inject & 3)
+    word = secded_encode(pixel) ^ injected_bits(ecc_inject)
     value, status = secded_decode(word)
     return value, status
+
+
+# In test mode the core takes one sample word in four, so a lane sends every 6-UI group of its
+# stream four times over.
+def repeat_groups(items, times):
+    bits = []
+    for count, value in items:
+        bits.extend(bits_of(value, count))
+    bits.extend([0] * (-len(bits) % CORE_UI))
+    repeated = []
+    for i in range(0, len(bits), CORE_UI):
+        repeated.extend([(CORE_UI, word_of(bits[i:i + CORE_UI]))] * times)
+    return repeated
 
 
 def port_words(segment):
@@ -316,6 +347,7 @@ class Receiver:
         self.queued_packet = [None] * PORTS
         self.port_reset_until = 0
         self.pixel_reset_until = 0
+        self.any_bank = False
 
     def cause(self, time, number):
         self.causes.append((time, number))
@@ -350,7 +382,7 @@ class Receiver:
                 bank = line.bank
                 self.bank_busy[bank] = None
                 self.bank_free_at[bank] = end
-                if line.ecc_inject == 3:
+                if ones(injected_bits(line.ecc_inject)) == 2:
                     self.cause(line_start, CAUSE_ECC)
                 continue
             if config is not None and config[0] <= time:
@@ -382,6 +414,11 @@ class Receiver:
         bank = self.next_bank
         if self.bank_policy == "arrival":
             self.next_bank ^= 1
+        # a pixel-path reset forgets the alternation, so the line takes whichever bank is free
+        if self.any_bank and not self.bank_free(bank, time) and self.bank_free(bank ^ 1, time):
+            bank ^= 1
+            self.next_bank = bank if self.bank_policy == "accepted" else bank ^ 1
+        self.any_bank = False
         if not self.bank_free(bank, time):
             self.cause(time, CAUSE_OVERRUN)
             line.accepted = False
@@ -448,7 +485,7 @@ class Receiver:
                 self.exit_done = time + STANDBY_SETTLE + self.latency
                 self.reset_datapath()
         elif address == REG_ECC_INJ:
-            self.ecc_inject = value & 3
+            self.ecc_inject = value & 0xFFF
         elif address == REG_SOFT_RST:
             self.soft_reset(time, value)
         elif address > REG_ECC_INJ:
@@ -478,6 +515,7 @@ class Receiver:
         if bits & RST_PIXEL:
             self.discard_writing()
             self.pixel_reset_until = time + SOFT_RESET_CYCLES
+            self.any_bank = True
         if bits & RST_PORT:
             self.advance(time)
             self.cut_bursts(time, "soft_cut")
@@ -524,6 +562,7 @@ class Case:
         self.line_count = 0
         self.trial_count = 0
         self.fault_free = False
+        self.repeat = 1
 
     # script
     def command(self, op, argument=0, extra=None):
@@ -575,8 +614,12 @@ class Case:
     def watchdog(self, microseconds):
         self.command(OP_WATCHDOG, microseconds)
 
+    def test_mode(self, level):
+        self.command(OP_TEST_MODE, level)
+
     # link
-    def start_segment(self, flush=True):
+    def start_segment(self, flush=True, repeat=1):
+        self.repeat = repeat
         if flush:
             self.command(OP_FLUSH)
             self.flush_time = self.now
@@ -596,6 +639,8 @@ class Case:
             self.pending = [[] for _ in range(LANES)]
 
     def end_segment(self):
+        if self.repeat > 1:
+            self.pending = [repeat_groups(items, self.repeat) for items in self.pending]
         for lane in range(LANES):
             self.lane_words[lane].extend(self.pending[lane])
         self.segments.append(self.pending)
@@ -621,7 +666,7 @@ class Case:
         return max(self.time_of(slot, lane) for lane in range(LANES))
 
     def bits_at(self, slot):
-        return self.prefix[0] + SYMBOL_UI * slot
+        return (self.prefix[0] + SYMBOL_UI * slot) * self.repeat
 
     def at(self, slot):
         self.command(OP_AT, self.bits_at(slot))
@@ -813,6 +858,7 @@ OP_FIGURE = 0x0E
 OP_MARK = 0x0F
 OP_IDLE_CHECK = 0x10
 OP_WATCHDOG = 0x11
+OP_TEST_MODE = 0x12
 
 PINS = {"lock": 0, "fault": 1}
 
@@ -858,7 +904,12 @@ def self_test():
             check(secded_decode(word ^ (1 << bit)) == (pixel, "corrected"), "SEC-DED single error")
         first, second = rng.sample(range(30), 2)
         check(secded_decode(word ^ (1 << first) ^ (1 << second))[1] == "uncorrectable", "SEC-DED double error")
-    check(stored_pixel(0x123456, 3) == (0x123455, "uncorrectable"), "ECC_INJ double error sent as read")
+    check(stored_pixel(0x123456, ecc_inject_value(0, 1)) == (0x123455, "uncorrectable"), "ECC_INJ double error sent as read")
+    for position in range(30):
+        check(stored_pixel(0x123456, ecc_inject_value(position)) == (0x123456, "corrected"), "ECC_INJ single error corrected")
+        check(stored_pixel(0x123456, ecc_inject_value(position, position)) == (0x123456, "corrected"), "ECC_INJ bit named twice")
+    check(stored_pixel(0x123456, ecc_inject_value(30, 31)) == (0x123456, "ok"), "ECC_INJ position above 29")
+    check(stored_pixel(0x123456, ecc_inject_value(26, 27))[1] == "uncorrectable", "ECC_INJ check bit pair")
 
     # port packing
     segment = [rng.getrandbits(24) for _ in range(SEGMENT_PIXELS)]
