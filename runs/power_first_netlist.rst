@@ -171,3 +171,177 @@ A standby report cut in the middle of its unit table fails to parse::
 
 A missing Liberty file stops OpenSTA with exit status 1, which the check reports as a failed
 step. A wrong ``-scope`` leaves 0 pins annotated, which the check rejects.
+
+After enable gating
+-------------------
+
+The always-on units were changed so that a register is clocked only in a cycle in which its value
+can change, and the check was run again with the same testbench windows. The pins and the
+registers of the register map behave as before, cycle for cycle. The changes are these:
+
+- ``cfg_dec`` takes a symbol only when it is a configuration header or falls within a packet, so
+  TRAIN, SOL and IDLE leave it unclocked. Its packet registers sit behind ``u_packet_gate``, which
+  is open from a header to the last write or pulse of that packet, and each group below the gate
+  loads under a single enable.
+- ``clk_rst`` clocks the drain counter only while it counts or clears and gives the six
+  soft-reset timers one enable. The sequencer (state, lane and branch enables, ready and run
+  flags, monitor restart) is clocked only in a cycle in which one of its registers changes.
+- ``clk_mon`` clocks the upper seven bits of its Gray counter through ``u_count_gate``, one cycle
+  in eight, and its Gray synchronizers through ``u_sample_gate``, in the two reference cycles before
+  a window end and during a restart. The clear, lane status and loss flags load only while a clear
+  is under way or an input has changed. ``cfg_dec`` and ``clk_mon`` now take ``test_mode`` for
+  their gates.
+- ``cdr`` picks the six samples at the vote, from the first delay stage, with the phase that the
+  phase register holds two cycles later. Two 6-bit stages replace the second and third 18-bit delay
+  stages, and the pick now follows the sample at the macro pin by two cycles instead of four. The
+  vote, phase and bit count load only when one of them changes, and the lock counter only while a
+  run is counted or cleared.
+- ``framer`` clocks its match count and framed flag only on a match or a symbol end while hunting,
+  and on a loss of frame.
+
+The always-on units now hold 151 registers on the ungated core clock, against 245 before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 24 UI before
+     - 24 UI after
+     - 36 UI after
+     - 42 UI after
+     - 48 UI before
+     - 48 UI after
+   * - synthesized standard cells
+     - 18,082
+     - 18,277
+     - 18,719
+     - 19,022
+     - 19,144
+     - 19,257
+   * - always-on cells
+     - 2,195
+     - 2,310
+     - 2,414
+     - 2,493
+     - 2,470
+     - 2,551
+   * - full load, mW
+     - 15.650
+     - 13.566
+     - 14.566
+     - 15.161
+     - 17.908
+     - 15.765
+   * - standby, mW
+     - 3.239
+     - 2.297
+     - 2.550
+     - 2.689
+     - 3.778
+     - 2.845
+   * - standby against full load
+     - 20.7%
+     - 16.9%
+     - 17.5%
+     - 17.7%
+     - 21.1%
+     - 18.05%
+   * - check
+     - fails
+     - passes
+     - passes
+     - passes
+     - fails
+     - fails
+
+By unit, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - full load at 24 UI, before
+     - after
+     - standby at 24 UI, before
+     - after
+     - standby at 48 UI, before
+     - after
+   * - ``u_cdr0``
+     - 1.433
+     - 1.156
+     - 1.451
+     - 1.163
+     - 1.969
+     - 1.670
+   * - ``u_framer0``
+     - 0.846
+     - 0.823
+     - 0.828
+     - 0.806
+     - 0.815
+     - 0.812
+   * - ``u_clk_rst``
+     - 0.940
+     - 0.621
+     - 0.430
+     - 0.174
+     - 0.464
+     - 0.208
+   * - ``u_cfg_dec``
+     - 0.383
+     - 0.021
+     - 0.278
+     - 0.013
+     - 0.278
+     - 0.013
+   * - ``u_clk_mon``
+     - 0.212
+     - 0.105
+     - 0.212
+     - 0.105
+     - 0.212
+     - 0.105
+   * - ``u_cfg_regs`` and top level
+     - 0.043
+     - 0.043
+     - 0.018
+     - 0.018
+     - 0.018
+     - 0.018
+   * - gated branches
+     - 11.793
+     - 10.799
+     - 0.022
+     - 0.022
+     - 0.022
+     - 0.022
+
+The check at 24 UI now reports::
+
+   standby 2.297 mW of full load 13.566 mW: 16.9% (limit 18%)
+   standby_check: PASS: standby is 16.9% of full load
+
+Full load falls by 2.08 mW at 24 UI. Of this, 0.83 mW lies in the CDRs of lanes 1 to 3, which share
+the new picker, so the ratio gains less than standby alone. Lane 0's CDR and framer now carry 86%
+of standby (1.97 of 2.30 mW). Their remaining registers are the data path (sample capture and
+delay, window sums, bit history), which changes every cycle. At 24 UI the margin to the limit is
+1.1 points, 0.15 mW, for the clock tree and the wires. 48 UI misses by 0.05 points and 42 UI passes.
+
+A gate ahead of the branch gates, open outside standby, was tried as well. It lowers standby by
+23 uW (16.8%) but adds a gate level on every gated branch, which the clock tree has to balance
+against the ungated branch that runs in standby, so it was not kept.
+
+The testbench passes every run on the changed RTL. Each changed unit was also simulated against its
+previous RTL with random inputs for 2 to 3 million cycles, the CDR at 24 and 48 UI and the clock
+monitor with core clocks in and out of range, and no output differed. The Gray synchronizers rely
+on a restart lasting three reference cycles or more, which the 16-cycle soft-reset pulse gives with
+the core clock in range. A faster clock only raises the first count after the restart. Synthesis
+maps equal RTL differently as other units change (three equivalent forms of the framer gave 0.81
+to 0.85 mW of standby for ``u_framer0``), so the ratio carries about 0.2 points of noise. The after
+figures include the wider ECC_INJ field, which adds 111 cells and 0.016 mW of full load to
+``line_wr``.
+
+The flow's synthesis gives 15,979 instances, against 15,963 for the first placement, with 210 clock
+gates instead of 195. On that netlist, with ideal clocks and no wires, the new pick and enable
+paths keep 4.4 ns of setup slack or more at the slow corner, except where they pass the unbuffered
+1,404-pin port reset net on the way into ``cfg_dec``. Timing after placement was not checked.
