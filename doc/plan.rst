@@ -294,7 +294,7 @@ Timing budgets
      - port clock
    * - phase loop
      - at most 4 cycles
-     - capture, count, vote, phase register
+     - capture and count, vote applied to the same samples (2 cycles)
 
 Timing uses 250 ps setup and 50 ps hold uncertainty with 5% OCV. Setup is checked at the slow corner
 and hold at the slow and fast corners. Cell delays below are from the slow Liberty (1.08 V, 125 C)
@@ -334,7 +334,10 @@ SRAM output therefore never reaches a core register directly, and the uncorrecta
 registered on the port clock first.
 
 The phase loop, from a sample at the macro pin to the picker using the phase decided from it, takes
-four cycles: capture register, transition count, window vote and phase register. The status outputs
+two cycles of the four allowed. The samples are captured, their transitions are counted, and the
+vote over the window that already includes them selects the picks of those same samples as they
+leave the first delay stage. The phase register that follows holds the decision for the wrap logic
+and the status output. The status outputs
 ``lock`` and ``fault`` and the static inputs ``rst_n``, ``test_mode`` and ``scan_en`` have no board
 budget, and the SDC bounds them by a maximum delay with a written reason.
 
