@@ -14,7 +14,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route gds check-floorplan clean-flow
+.PHONY: synth floorplan place cts route gds check-floorplan check-placed ci-place ci-floorplan-check clean-flow
 
 synth:
 	TMPDIR=/tmp $(ORFS) synth
@@ -38,6 +38,21 @@ check-floorplan:
 	openroad -exit -no_splash -python scripts/check_floorplan.py \
 	  --odb $(RESULTS)/3_place.odb --config flow/config.mk --pads flow/pad_table.csv
 
+# constraints, macros and supplies of the placed chip, one session a mode
+CHECK_ODB ?= $(RESULTS)/3_place.odb
+CHECK_SDCS ?= constraints/func.sdc constraints/shift.sdc
+check-placed:
+	$(foreach sdc,$(CHECK_SDCS), \
+	  CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(sdc) CHECK_LIBS="$(LIBS_slow)" \
+	  openroad -exit -no_splash scripts/check_placed.tcl || exit 1;)
+
+# continuous integration: flow through placement and its checks
+ci-place: place
+	$(MAKE) check-placed
+
+ci-floorplan-check: place
+	$(MAKE) check-floorplan
+
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports
 
@@ -56,13 +71,13 @@ TIMING_REPORTS = $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/timing
 timing:
 	mkdir -p $(TIMING_REPORTS)
 	$(foreach mode,func shift,$(foreach corner,slow fast, \
-	  TIMING_MODE=$(mode) TIMING_CORNER=$(corner) TIMING_LIBS="$(LIBS_$(corner))" \
+	  TIMING_MODE=$(mode) TIMING_CORNER=$(corner) TIMING_STAGE=$(STAGE) TIMING_LIBS="$(LIBS_$(corner))" \
 	  TIMING_ODB=$(RESULTS)/$(STAGE).odb TIMING_SDC=constraints/$(mode).sdc FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash flow/mode_timing.tcl > $(TIMING_REPORTS)/$(STAGE)_$(mode)_$(corner).rpt 2>&1 || exit 1;))
 
 image:
 	echo "read_db $(RESULTS)/$(STAGE).odb; write_def $(BUILD)/$(STAGE).def" | openroad -exit -no_splash
-	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/$(STAGE).def runs/rumba_rx_$(STAGE).png \
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/$(STAGE).def runs/rumba_rx_place.png \
 	  $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef views/rx_afe.lef

@@ -1,8 +1,8 @@
-# Tied macro inputs share a tie cell up to the fanout limit of 8. The loads of
-# each macro are taken in pin order along its edge, so a shared tie serves
-# neighbouring pins.
+# Tied inputs share a tie cell, at most 4 pins of one instance a cell. A macro's
+# group holds neighbouring pins along its edge, so the placer puts each tie at
+# its pins and the net stays within the SRAM's 0.6 ns slew limit.
 set block [ord::get_db_block]
-set limit 8
+set limit 4
 set created 0
 foreach tie [$block getInsts] {
   set master [$tie getMaster]
@@ -18,28 +18,32 @@ foreach tie [$block getInsts] {
   if { $output == "" } {
     continue
   }
-  set net [$output getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
+
+  # loads by instance, macro pins in order along the edge
+  set by_inst [dict create]
+  foreach iterm [[$output getNet] getITerms] {
     if { $iterm == $output } {
       continue
     }
-    set inst [$iterm getInst]
-    set pin_x [[[$iterm getMTerm] getBBox] xMin]
-    lappend loads [list [$inst getName] $pin_x $iterm]
+    set box [$iterm getBBox]
+    dict lappend by_inst [[$iterm getInst] getName] [list [$box xMin] [$box yMin] $iterm]
   }
-  if { [llength $loads] <= $limit } {
-    continue
+  set groups {}
+  foreach name [lsort [dict keys $by_inst]] {
+    set loads [lsort -integer -index 0 [lsort -integer -index 1 [dict get $by_inst $name]]]
+    for { set first 0 } { $first < [llength $loads] } { incr first $limit } {
+      lappend groups [lmap load [lrange $loads $first [expr { $first + $limit - 1 }]] { lindex $load 2 }]
+    }
   }
-  set loads [lsort -index 0 [lsort -index 1 -integer $loads]]
+
+  # the tie keeps the first group, and each further group gets a tie of its own
   set output_name [[$output getMTerm] getName]
-  for { set first $limit } { $first < [llength $loads] } { incr first $limit } {
+  foreach group [lrange $groups 1 end] {
     set name "[$tie getName]_share[incr created]"
     set share [odb::dbInst_create $block $master $name]
     set share_net [odb::dbNet_create $block $name]
     [$share findITerm $output_name] connect $share_net
-    foreach load [lrange $loads $first [expr { $first + $limit - 1 }]] {
-      set iterm [lindex $load 2]
+    foreach iterm $group {
       $iterm disconnect
       $iterm connect $share_net
     }

@@ -8,3 +8,8 @@ test_pins_free,place,func,slow,-2.236,-25.973,-0.407,0.099,,398629
 test_pins_free,place,func,fast,1.687,0.000,-0.169,0.099,,398629
 test_pins_free,place,shift,slow,-1.112,-1.423,-0.407,0.099,,398629
 test_pins_free,place,shift,fast,3.111,0.000,-0.169,0.099,,398629
+column_outputs,synth,func,slow,,,,,,333748
+column_outputs,place,func,slow,0.339,0.000,-0.398,0.098,,415649
+column_outputs,place,func,fast,2.549,0.000,-0.168,0.098,,415649
+column_outputs,place,shift,slow,0.339,0.000,-0.398,0.098,,415649
+column_outputs,place,shift,fast,4.177,0.000,-0.168,0.098,,415649

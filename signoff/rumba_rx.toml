@@ -41,6 +41,27 @@ model = ["tb/rx_link_pkg.sv", "tb/rx_afe_model.sv"]
 name = ["u_pad_col*/pad"]
 reason = "each column pin drives the 10 pF board load, above the 2.63 pF that sg13g2_IOPadOut30mA's Liberty allows at the slow corner; its delay tables reach 30 pF"
 
+# status pads: one CMOS input on the module with its trace, taken as 5 pF
+[[timing.macro_pin]]
+name = ["u_pad_lock/pad", "u_pad_fault/pad"]
+reason = "lock and fault drive a 5 pF board load, above the 0.66 pF that sg13g2_IOPadOut4mA's Liberty allows at the slow corner; its delay tables reach 10 pF"
+
+[[timing.port]]
+name = ["lock", "fault"]
+load_ff = 5000
+
+# In test mode the reset synchronizers are bypassed and the tester drives rst_n
+# with the scan pins' budget.
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+# digital inputs: the board's driver into the input pad
+[[timing.port]]
+name = ["ref_clk", "rst_n", "test_mode", "scan_en", "scan_in*"]
+driver = "sg13g2_buf_4"
+
 [[timing.analog_port]]
 name = ["lane_p*", "lane_n*"]
 reason = "analog link lanes, passed by sg13g2_IOPadAnalog straight to the receiver macro"
