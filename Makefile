@@ -81,3 +81,25 @@ image:
 	  $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef views/rx_afe.lef
+
+# model self-test, and the committed cases must equal the generator's output
+check-cases:
+	python3 model/rumba_model.py
+	python3 model/make_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+# standby against full-load standard-cell power
+power:
+	python3 scripts/power/standby_check.py
+
+# sign-off checks that need only the sources
+SIGNOFF_JOBS ?= 4
+ci-signoff:
+	signoff run signoff/rumba_rx.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/signoff
+
+ci-early: ci-place
+	signoff run signoff/rumba_rx.toml --early $(RESULTS)/3_place.odb
+
+# continuous integration
+.PHONY: check-cases power ci-signoff ci-early ci
+ci: check-cases ci-signoff ci-place ci-floorplan-check ci-early
