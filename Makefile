@@ -8,7 +8,9 @@ RESULTS = $(BUILD)/results/ihp-sg13g2/rumba_rx/base
 # synthesis never uses an input pad as a buffer.
 DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*
 
-ORFS = $(MAKE) -C $(FLOW_HOME) \
+# The flow's own makefile asks for a stage's .sdc before that stage's recipe
+# has ended when it runs in parallel, so it always runs with one job.
+ORFS = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(BUILD) \
   NUM_CORES=$(NUM_CORES) \
@@ -94,7 +96,7 @@ power:
 
 # sign-off checks that need only the sources
 SIGNOFF_JOBS ?= 4
-ci-signoff:
+ci-signoff: check-cases
 	signoff run signoff/rumba_rx.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/signoff
 
 ci-early: ci-place

@@ -94,6 +94,15 @@ standby budget below, because lane 0's CDR keeps a quarter of what the window ad
 standby. If no value in the range reaches 31,000, the planned size is corrected instead. The
 synthesized and placed counts and the chosen window are kept in the run records.
 
+The first synthesis gave about 16,000 cells at 24 UI, well below the table, because every unit came out
+smaller than estimated (a CDR of about 460 cells against 900, a framer of about 600 against 1,600).
+The whole range of the window moves the count by only about 1,000 cells. The window is therefore
+set to 42 UI, the largest value whose standby power stays within its limit (48 UI misses it by
+0.05 points). At 42 UI synthesis gives 16,892 cells and placement 19,026, so the planned size is
+corrected to about 21,000 placed cells once the clock tree and hold repair are added (estimate).
+The figures are in the run records Standby and full-load power of the first netlist and Column
+outputs at their pads.
+
 Clocks
 ------
 
