@@ -901,15 +901,26 @@ def hazards():
     resume_slot = case.slot
     case.train(400)
 
-    # a line start meeting a configuration burst on port 2
-    for number, words in ((2, 4), (3, 1), (4, 4)):
+    # a line start meeting a configuration burst on port 2, the packet's end swept across the
+    # slowest lane's last pixel
+    for number, (words, offset) in enumerate(((4, 0), (1, 0), (4, 0), (3, 1), (4, 1), (2, 2)), start=2):
         packet = downstream_packet(2, random_words(case, words))
         packet.race = True
-        case.line(case.random_pixels(), number, packets=[(0, packet)])
+        case.line(case.random_pixels(), number, packets=[(offset, packet)])
+
+    # A packet that arrives during a line burst waits for port 2 to be free and is sent as soon
+    # as it is. A short period has the next line written a few cycles later, so that its start
+    # becomes pending while the burst is sent. Below 499 symbols the line can be written before
+    # the burst starts, and above 501 after it ends.
+    for number, period in enumerate((499, 500, 501), start=8):
+        packet = downstream_packet(2, random_words(case, 16))
+        packet.holds_line = True
+        case.line(case.random_pixels(), 2 * number, period=period, packets=[(0, packet)])
+        case.line(case.random_pixels(), 2 * number + 1)
 
     # phase wraps in both directions
     wrap_slots = []
-    for number in range(5, 9):
+    for number in range(22, 26):
         wrap_slots.append(case.slot)
         case.line(case.random_pixels(), number)
     case.idle(700)

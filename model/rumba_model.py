@@ -167,6 +167,7 @@ class Packet:
         self.cut = cut
         self.trial = 0
         self.race = False
+        self.holds_line = False
 
     def writes(self):
         return [((p >> 16) & 0xFF, p & 0xFFFF) for p in self.payloads]
@@ -372,7 +373,11 @@ class Receiver:
                 if config is None or start < config[0]:
                     config = (start, port)
             if line_start is not None and line_start <= time and (config is None or line_start <= config[0]):
-                line, _ = self.ready.pop(0)
+                line, ready_time = self.ready.pop(0)
+                for burst in self.active:
+                    held = getattr(getattr(burst, "packet", None), "holds_line", False)
+                    if held and not burst.start < ready_time < burst.end:
+                        raise SystemExit("a line start meant to meet a configuration burst in flight becomes pending outside it")
                 end = line_start + LINE_BURST_EDGES * PORT_CYCLE
                 for port in range(PORTS):
                     burst = Burst("line", line.port_words(port, line.ecc_inject), line_start, end, line.trial)

@@ -108,6 +108,14 @@ four VDD ring shapes alone did not fail ``check_power_grid``, because the
 straps still join each other. A shape cut off from the grid is what it
 reports.
 
+Generated cases
+---------------
+
+``make check-cases`` runs the model's self-test, regenerates every case and fails when the result
+differs from the committed files. In a scratch clone, one committed word of
+``tests/cases/errors/port0.hex`` was changed by hand and committed, and the target then ended
+with ``make: *** [Makefile:89: check-cases] Error 1`` after ``git diff`` listed the file.
+
 Not covered
 -----------
 
