@@ -9,14 +9,15 @@ ports with forwarded 60 MHz clocks. The die is pad-limited at 3.1 mm square with
 
 ![placed chip](runs/rumba_rx_place.png)
 
-The picture is the placed database of the run recorded in `runs/`.
+The picture shows the placed database of the run *Column outputs at their pads* (`make image`).
 
 Status
 ------
 
 Targets against the figures measured so far. Slack is at the slow corner (1.08 V, 125 C) with
-5% OCV and 250 ps setup uncertainty, at placement with ideal clocks (run *Column outputs at their
-pads*, commit named in `runs/runs.csv`); nothing has been routed yet.
+5% OCV and 250 ps setup uncertainty, at placement with ideal clocks, from the run *Column outputs
+at their pads* on commit 5f75e7e; nothing has been routed yet. The bench, mutant and power figures
+are from commit 3ba02d1, whose RTL is the same.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -69,7 +70,8 @@ It runs the model's self-test and checks that the generated cases are current, t
 `signoff run signoff/rumba_rx.toml --only lock,design,bench,mutants`, the flow through global
 placement with the placed-design check (unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supplies), `signoff run --early` on the placed database and the
-floorplan check. `.ci/run` installs what it needs and calls it.
+floorplan check. `.ci/run` installs what it needs and calls it. On this machine a clean clone
+takes about 15 minutes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make timing`, `make check-floorplan`,
 `make power` (standby against full-load power).
