@@ -105,3 +105,26 @@ ci-early: ci-place
 # continuous integration
 .PHONY: check-cases power ci-signoff ci-early ci
 ci: check-cases ci-signoff ci-place ci-floorplan-check ci-early
+
+# four-state reset simulation and phase loop, on the synthesized netlist as well
+.PHONY: reset-x phase-loop
+reset-x: synth
+	scripts/reset_x/run.sh rtl
+	scripts/reset_x/run.sh netlist $(RESULTS)/1_2_yosys.v
+
+phase-loop: synth
+	python3 scripts/phase_loop.py --netlist $(RESULTS)/1_2_yosys.v
+
+# scan shift through every chain, and macro interface timing by corner
+.PHONY: scan-shift macro-timing
+SCAN_WORK ?= $(CURDIR)/build/scan_shift
+scan-shift:
+	python3 scripts/scan_shift/run.py --odb $(RESULTS)/$(STAGE).odb --work $(SCAN_WORK)
+
+MACRO_REPORTS = $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/macro
+macro-timing:
+	mkdir -p $(MACRO_REPORTS)
+	failed=0; $(foreach corner,slow fast, \
+	  MACRO_CORNER=$(corner) MACRO_STAGE=$(STAGE) MACRO_LIBS="$(LIBS_$(corner))" \
+	  MACRO_ODB=$(RESULTS)/$(STAGE).odb MACRO_REPORT=$(MACRO_REPORTS)/$(STAGE)_$(corner).rpt FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash scripts/macro_timing.tcl || failed=1;) test $$failed = 0
