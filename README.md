@@ -25,9 +25,9 @@ are from commit 3ba02d1, whose RTL is the same.
 | column outputs | 7.5 ns output delay against the forwarded clock, 10 pF | +2.90 ns setup (worst pin) | same |
 | hold | 50 ps uncertainty, slow and fast | -0.398 / -0.168 ns, not yet repaired (repair follows the clock tree) | same |
 | line period | 2,667 core cycles at 45 kHz | 2,666 (workload, +100 ppm) | bench `test=workload` |
-| phase loop | at most 4 cycles | 2 cycles by construction (no own check yet) | `rtl/cdr.sv` |
+| phase loop | at most 4 cycles | 2 cycles on every lane, synthesized netlist | `make phase-loop` |
 | standby power | at most 18% of full load | 17.7% (standard cells, ideal clocks, estimate) | `make power` |
-| macro sample bus | 2.9 ns slow, 1.2 ns fast after `clk_out` | arcs timed by OpenSTA | `views/check_arcs.tcl` |
+| macro sample bus and controls | 2.9 ns slow, 1.2 ns fast after `clk_out`; 2.9 ns setup | worst slack +4.63 ns setup, +1.19 ns hold (sample); +3.60 ns setup (lane_en), +0.11 ns hold (trim), placement with ideal clocks | `make macro-timing` |
 | utilization | at most 53% at the start | 31.9% | `make check-floorplan` |
 | placed cells | about 31,000 planned | 19,026 (16,892 synthesized) at a 42 UI window; planned size corrected | `doc/plan.rst`, Units |
 | static IR drop | 3% per rail | not measured | |
@@ -73,5 +73,7 @@ illegal macros, unconnected supplies), `signoff run --early` on the placed datab
 floorplan check. `.ci/run` installs what it needs and calls it. On this machine a clean clone
 takes about 15 minutes.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make timing`, `make check-floorplan`,
-`make power` (standby against full-load power).
+Other targets: `make synth`, `make floorplan`, `make place`, `make timing`, `make image`, and the
+project's own checks `make check-floorplan`, `make power` (standby against full-load power),
+`make reset-x` (four-state reset simulation), `make phase-loop`, `make scan-shift` and
+`make macro-timing`.
