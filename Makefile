@@ -97,7 +97,7 @@ power:
 # sign-off checks that need only the sources
 SIGNOFF_JOBS ?= 4
 ci-signoff: check-cases
-	signoff run signoff/rumba_rx.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/signoff
+	signoff run signoff/rumba_rx.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/signoff
 
 ci-early: ci-place
 	signoff run signoff/rumba_rx.toml --early $(RESULTS)/3_place.odb

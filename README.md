@@ -67,7 +67,7 @@ Test command
     make ci
 
 It runs the model's self-test and checks that the generated cases are current, then
-`signoff run signoff/rumba_rx.toml --only lock,design,bench,mutants`, the flow through global
+`signoff run signoff/rumba_rx.toml --only lock,design,bench,coverage,mutants`, the flow through global
 placement with the placed-design check (unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supplies), `signoff run --early` on the placed database and the
 floorplan check. `.ci/run` installs what it needs and calls it. On this machine a clean clone
