@@ -534,7 +534,7 @@ Requests that meet
    * - a cause set and cleared in one cycle
      - the cause stays set
    * - a register write and a soft reset of the block that the register controls
-     - the register keeps its written value; registers are reset only by ``rst_n``
+     - the register keeps its written value; registers are reset only by ``rst_n`` and the clock monitor's core hold, never by a soft reset
    * - a line start and a configuration burst due on one port
      - the line start wins; the burst waits until the line's load strobe
    * - a bank written while read

@@ -148,7 +148,8 @@ Resets and modes
 ``rst_n`` is asserted asynchronously and released through a ``rst_sync`` in each of the core, port
 and reference domains. ``clk_mon`` also holds the core and port resets until the core clock has been
 measured in range, at power-up and after a loss. Soft resets are fixed-length pulses timed in
-``clk_rst``, and register fields are reset by ``rst_n`` alone. The reset of each domain and what it
+``clk_rst``, and register fields are reset by the core reset alone (``rst_n`` or the clock monitor's
+hold), never by a soft reset. The reset of each domain and what it
 leaves visible are given in *Rumba-RX interface*, section Resets.
 
 .. csv-table::

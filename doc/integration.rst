@@ -1,0 +1,229 @@
+Rumba-RX integration notes
+==========================
+
+Rumba-RX sits on the display module between the timing controller's four-lane link and four
+column drivers. The die is 3.1 mm square, carries an 88-pad ring for an 88-lead QFN and contains
+the digital core at 120 MHz, eight line-buffer SRAMs and the receiver macro ``rx_afe``. Pins,
+link format, registers, resets and standby are defined in *Rumba-RX interface*, and the
+floorplan, clocks and timing budgets in *Rumba-RX implementation plan*. Neither is repeated here.
+
+Hand-off views
+--------------
+
+The Makefile runs OpenROAD-flow-scripts from ``$FLOW_HOME`` and writes the flow's results to
+``build/flow/results/ihp-sg13g2/rumba_rx/base`` (``RESULTS`` below) and its reports to
+``build/flow/reports/ihp-sg13g2/rumba_rx/base``. The flow currently stops at placement. The
+targets for the clock tree, routing and GDS are in the Makefile, but GDS, the routed netlist and
+SPEF are not produced yet. The Makefile has no target for an abstract LEF or a Liberty model of
+the chip, and both will come with the routed flow.
+
+.. csv-table::
+   :header: view, target, file, state
+
+   pad table, source file, ``flow/pad_table.csv``, committed
+   "constraints, modes func and shift", source files, "``constraints/func.sdc``, ``constraints/shift.sdc``", committed
+   receiver macro abstract and timing, source files, "``views/rx_afe.lef``, ``views/rx_afe_slow.lib``, ``_typ.lib``, ``_fast.lib``", committed
+   synthesized netlist, ``make synth``, ``RESULTS/1_2_yosys.v``, built
+   placed database, ``make place``, ``RESULTS/3_place.odb``, built
+   timing by mode and corner, ``make timing``, ``timing/3_place_<mode>_<corner>.rpt`` in the reports, "built, placement with ideal clocks"
+   macro-interface timing, ``make macro-timing``, ``macro/3_place_<corner>.rpt`` in the reports, "built, placement with ideal clocks"
+   standby and full-load power, ``make power``, ``build/power/w42/standby/`` and ``full_load/``, "built, synthesized netlist, estimate"
+   layout picture, ``make image``, ``runs/rumba_rx_place.png``, built from the placed database
+   clock tree database, ``make cts``, ``RESULTS/4_cts.odb``, not built yet
+   routed database, ``make route``, ``RESULTS/5_route.odb``, not built yet
+   "GDS, routed netlist, SDC, SPEF", ``make gds``, "``RESULTS/6_final.gds``, ``6_final.v``, ``6_final.sdc``, ``6_final.spef``", not built yet
+   chip LEF and Liberty, no target yet, none, with the routed flow
+
+``STAGE`` (default ``3_place``) points ``make timing``, ``make macro-timing``, ``make
+scan-shift`` and ``make image`` at a later database. The flow itself times with
+``flow/flow.sdc``, which reads ``func.sdc`` with ``test_mode`` and ``scan_en`` left free, and
+``6_final.sdc`` will be written from it. Sign-off uses the two mode files, and so should any
+timing of the integrated chip. Note that a generated clock on an output port gets no source
+latency from the timer. ``flow/mode_timing.tcl`` therefore gives each ``clk_col<k>`` its
+measured delay through the toggle flop and the pad, and a run with the SDC alone times the
+column outputs against a forwarded clock with no delay.
+
+The flow streams in the layouts of the SRAMs, the pads and the bond pads. The receiver macro has
+no GDS in the repository, and seal ring and fill are not added yet.
+
+Pad ring
+--------
+
+The pad table ``flow/pad_table.csv`` is the source of the ring. It gives each pad its number,
+side, order, offset along the side, instance and cell, and ``flow/pad.tcl`` places the ring from
+it. The pads are numbered 1 to 88 anticlockwise in the layout view, from the north end of the
+west side.
+
+.. csv-table::
+   :header: side, pads, signal pads, supply pads, count
+
+   west, 1 to 16, "``lane_p[3:0]``, ``lane_n[3:0]`` on ``sg13g2_IOPadAnalog`` (8)", "2 AVDD/AVSS pairs on ``sg13g2_IOPadAnalog``, 2 VDD/VSS pairs", 16
+   south, 17 to 31, "``ref_clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[2:0]`` on ``sg13g2_IOPadIn`` (7), ``lock``, ``fault`` on ``sg13g2_IOPadOut4mA`` (2)", 3 VDD/VSS pairs, 15
+   east, 32 to 60, "``col2_data[9:0]``, ``col2_clk``, ``col_load``, ``col3_clk``, ``col3_data[9:0]`` on ``sg13g2_IOPadOut30mA`` (23)", 3 IOVDD/IOVSS pairs, 29
+   north, 61 to 88, "``col1_data[9:0]``, ``col1_clk``, ``col0_clk``, ``col0_data[9:0]`` on ``sg13g2_IOPadOut30mA`` (22)", 3 IOVDD/IOVSS pairs, 28
+
+The 12 analog pads are all on the west side: the four AVDD and AVSS pads (13 to 16, the
+southernmost) and the eight lane pads (5 to 12) above them. VDD and VSS use ``sg13g2_IOPadVdd``
+and ``sg13g2_IOPadVss``, and IOVDD and IOVSS use ``sg13g2_IOPadIOVdd`` and
+``sg13g2_IOPadIOVss``. Core supply enters only on the south and west sides.
+
+.. csv-table::
+   :header: supply, pads, nominal, timed range
+
+   "VDD, VSS", "1, 3, 18, 24, 31 and 2, 4, 17, 23, 30", 1.2 V, 1.08 to 1.32 V
+   "IOVDD, IOVSS", "33, 46, 60, 61, 74, 87 and 32, 45, 59, 62, 75, 88", 3.3 V, 3.0 to 3.6 V
+   "AVDD, AVSS", "13, 15 and 14, 16", 1.2 V, 1.08 to 1.32 V
+
+AVDD and AVSS have no connection to VDD or VSS on the die and must be supplied on their pads by
+the module. Supply currents at the pins are not measured yet. The plan estimates about 47 mW of
+core power at full load, and the receiver macro's typical Liberty gives 12.0 mW at 120 MHz.
+
+Power-up and reset
+------------------
+
+The specification gives no order between the three supplies. Seen from the module, the chip
+comes up in this sequence:
+
+1. The supplies are applied with ``rst_n`` low. ``test_mode`` and ``scan_en`` are held low in
+   normal operation. ``scan_in[2:0]`` have no function there and should be tied to a fixed
+   level.
+2. ``ref_clk`` runs at 30 MHz before ``rst_n`` is released. The macro multiplies it by four and
+   has no PLL-lock pin, and the chip judges the core clock by itself. The specification sets no
+   minimum low time for ``rst_n``, and the four-state reset simulation holds it low for 8
+   reference cycles.
+3. After the release the clock monitor holds the core and port resets until the core clock has
+   been in range for four measurements, about 4.3 us. In the four-state reset simulation the
+   core reset was released 4,349 ns after ``rst_n``. Until then the column outputs are idle and
+   ``lock`` and ``fault`` are low.
+4. The timing controller trains the link by sending only TRAIN on the enabled lanes, which are
+   all four after reset. ``lock`` rises once the core clock is good and each enabled lane is
+   locked, within 400 symbols a lane (11,200 UI, about 15.6 us at 720 Mbps).
+5. Configuration follows in blanking, as register packets on lane 0. The registers are write-only
+   and return to their reset values with ``rst_n`` and with the clock monitor's core hold.
+   Settings other than the reset values (TRIM, LANE_EN, FAULT_EN) must be written again after
+   either, and causes set during training can be cleared with FAULT_CLR. The trim codes of the
+   receiver macro are not given in its views.
+
+The registers, fault causes, soft resets and the behaviour after a loss of the core clock are
+given in *Rumba-RX interface*, sections Registers, Resets and Clock monitor.
+
+Board-level timing
+------------------
+
+Column ports
+~~~~~~~~~~~~
+
+Each column driver samples on the rising edge of its ``col<k>_clk``. Data and forwarded clock
+leave through identical ``sg13g2_IOPadOut30mA`` pads, and their pad delays largely cancel.
+
+.. csv-table::
+   :header: figure, value
+
+   forwarded clock ``col<k>_clk``, "60 MHz (16.667 ns), 50% duty cycle, running only while the port sends"
+   data and ``col_load`` launch, "port clock edge, 12.5 ns before ``col<k>_clk`` rises"
+   next data change, 4.17 ns after the rising edge of ``col<k>_clk``
+   output delay against ``clk_col<k>``, "7.5 ns maximum, 0 ns minimum"
+   board load, "10 pF on each column pin, ``col<k>_clk`` and ``col_load`` included"
+   margin by design, "5.0 ns setup, 4.17 ns hold, less about 0.5 ns of OCV each (estimate)"
+   setup slack at placement (slow corner), "+2.90 ns on ``col0_data[0]``, 3.46 to 4.21 ns on the other ports"
+   slack after clock tree and routing, not measured yet
+
+``col_load`` is shared by the four column drivers, and its 10 pF must cover all four inputs and
+the trace. It is timed against each of the four forwarded clocks with the same budget. The edge
+on which it is high is defined in *Rumba-RX interface*, section Line burst. The 10 pF lies above
+the 2.63 pF that the pad's Liberty allows at the slow corner. The column pins are therefore timed
+from the pad's delay tables, which reach 30 pF, and the sign-off configuration lists them with
+that reason.
+
+Status, reset and reference clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. csv-table::
+   :header: pin, assumption in the constraints, timing
+
+   "``lock``, ``fault``", "5 pF, one CMOS input on the module with its trace", "static levels, 8 ns bound from register to pin, no hold check"
+   ``ref_clk``, driven like ``sg13g2_buf_4``, "33.333 ns, 50%, asynchronous to the link"
+   ``rst_n``, driven like ``sg13g2_buf_4``, "asynchronous, released through a synchronizer in each domain"
+   "``test_mode``, ``scan_en``", driven like ``sg13g2_buf_4``, held low in func
+
+``lock`` and ``fault`` have no board budget and must be treated as asynchronous by the timing
+controller. ``fault`` is driven from the reference domain and can rise while the core clock is
+stopped. The specification gives no load for these pins, and the 5 pF is the project's figure.
+It lies above the 0.66 pF that the ``sg13g2_IOPadOut4mA`` Liberty allows at the slow corner, and
+the pad's delay tables reach 10 pF.
+
+Tolerance, jitter and duty-cycle limits of ``ref_clk`` are not specified yet. The core clock
+follows ``ref_clk`` at four times its frequency. The link is asynchronous to it, and the
+testbench's workload runs the link at +100 ppm against the reference.
+
+Test mode and scan
+------------------
+
+With ``test_mode`` high, ``ref_clk`` drives all registers through the root mux, the clock
+gates are open and the reset synchronizers are bypassed. ``scan_en`` high selects shift. The
+chip has full scan in three chains, shifted at 30 MHz from ``ref_clk``, and the tester strobes
+all column pins with the same budget. Capture with ``scan_en`` low is neither a mode of the
+constraints nor simulated yet.
+
+.. csv-table::
+   :header: pin, use in shift, budget against ``clk_scan`` (33.333 ns)
+
+   ``ref_clk``, scan clock, clock
+   "``test_mode``, ``scan_en``", held high, static
+   ``scan_in[2:0]``, inputs of chains 0 to 2, "input delay 0 to 10 ns"
+   ``rst_n``, "held high, driven by the tester like a scan input", "input delay 0 to 10 ns"
+   "``col0_data[0]``, ``col1_data[0]``, ``col2_data[0]``", outputs of chains 0 to 2, "output delay 0 to 10 ns, 10 pF"
+   other column pins and ``col_load``, functional value, "output delay 0 to 10 ns, 10 pF"
+   "``lock``, ``fault``", "static, ``lock`` low", 8 ns bound from register to pin
+
+.. csv-table::
+   :header: chain, input, output, scan flops, first flop
+
+   0, ``scan_in[0]``, ``col0_data[0]``, "1,446", ``u_cfg_regs.fault_core``
+   1, ``scan_in[1]``, ``col1_data[0]``, "1,446", ``u_col2.queue_q[157]``
+   2, ``scan_in[2]``, ``col2_data[0]``, "1,446", ``u_col0.u_fwd.clk_out``
+
+Each chain holds about 1,450 flops. The counts above are those of the scan shift simulation on
+the placed database (*Scan shift and macro-interface timing*). The chains are stitched after
+global placement and their order changes with each placement, so test patterns must be taken
+from the final database. Chain 2 starts with the four falling-edge toggle flops of the forwarded
+clocks, and ``scan_in[2]`` is therefore captured on the falling edge of ``ref_clk``.
+
+The forwarded clock pins also launch on the falling edge in shift, which leaves 6.7 ns of the
+10 ns budget for the toggle flop, its wire and the pad. They keep 1.41 ns of slack at placement,
+and the clock tree's insertion of about 3 ns at the slow corner (estimate) will come out of it.
+A rising-edge launch in shift or a wider tester budget for these four pins is still to be
+chosen.
+
+Receiver macro
+--------------
+
+``rx_afe`` (instance ``u_afe``) is a black box of 450 x 450 um, placed in R0 at the core's
+south-west corner at least 60 um in from the west and south core edges. Its pins, timing arcs
+and behavioural model are described in *Receiver macro*.
+
+.. csv-table::
+   :header: view, file
+
+   abstract, ``views/rx_afe.lef``
+   timing and power, "``views/rx_afe_slow.lib``, ``views/rx_afe_typ.lib``, ``views/rx_afe_fast.lib``"
+   synthesis stub with ports only, ``rtl/rx_afe.sv``
+   behavioural model for the testbench, "``tb/rx_afe_model.sv``, ``tb/rx_link_pkg.sv``"
+   layout, none in the repository
+
+A 40 um halo around the macro carries a placement blockage, and TopMetal1 and TopMetal2 are
+blocked over the macro and its halo to keep the core straps out. Metal1 to Metal5 are blocked
+over the macro body, and no core signal crosses it. The macro is powered only from AVDD and
+AVSS, which have their own analog pads (13 to 16) and two ports each on the macro's west edge.
+They are connected by straps below TopMetal1 that cross the core ring and are never tied to the
+core grid. These straps are not drawn yet. Each lane pin presents 45 fF, and the views give no
+termination or input range for the lanes.
+
+Sign-off status
+---------------
+
+The chip is not signed off. It has been taken through placement, where both modes meet the
+120 MHz core clock with +0.339 ns of setup slack at the slow corner and ideal clocks, and hold is
+still to be repaired after the clock tree. The measured figures against the targets are in the
+status table of the README. Each open item, among them clock tree, routing, parasitics, IR drop,
+DRC, LVS and the AVDD and AVSS straps, is listed with its figure in ``signoff/pending``.
