@@ -55,7 +55,7 @@ foreach pad $pads {
   lassign [$driver getLocation] x y
   insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads \
     -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-    -buffer_name ${pad_name}_fanout -net_name ${pad_name}_fanout
+    -buffer_name ${pad_name}_fanout -net_name ${pad_name}_fanout_net
   incr buffered
 }
 puts "column pad paths: $removed placer buffers removed, $buffered nets buffered"

@@ -41,7 +41,7 @@ foreach tie [$block getInsts] {
   foreach group [lrange $groups 1 end] {
     set name "[$tie getName]_share[incr created]"
     set share [odb::dbInst_create $block $master $name]
-    set share_net [odb::dbNet_create $block $name]
+    set share_net [odb::dbNet_create $block "${name}_net"]
     [$share findITerm $output_name] connect $share_net
     foreach iterm $group {
       $iterm disconnect
