@@ -128,3 +128,17 @@ macro-timing:
 	  MACRO_CORNER=$(corner) MACRO_STAGE=$(STAGE) MACRO_LIBS="$(LIBS_$(corner))" \
 	  MACRO_ODB=$(RESULTS)/$(STAGE).odb MACRO_REPORT=$(MACRO_REPORTS)/$(STAGE)_$(corner).rpt FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash scripts/macro_timing.tcl || failed=1;) test $$failed = 0
+
+# static drop of the core grid, fed only at the south and west supply pads
+IR_REPORTS = $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/ir
+IR_ACTIVITY ?= 0.12
+LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20V_25C.lib \
+           views/rx_afe_typ.lib $(IO_LIB)_typ_1p2V_3p3V_25C.lib
+
+.PHONY: ir
+ir:
+	mkdir -p $(IR_REPORTS)
+	IR_ODB=$(RESULTS)/$(STAGE).odb IR_SDC=constraints/func.sdc IR_LIBS="$(LIBS_typ)" IR_ACTIVITY=$(IR_ACTIVITY) \
+	  IR_REPORTS=$(IR_REPORTS) PAD_TABLE=flow/pad_table.csv FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash flow/ir_drop.tcl > $(IR_REPORTS)/ir.log 2>&1; \
+	  status=$$?; grep -h "^power at\|feed points\|^ir \|ERROR" $(IR_REPORTS)/ir.log; exit $$status

@@ -8,6 +8,9 @@ add_global_connection -net {AVDD} -inst_pattern {.*} -pin_pattern {^avdd$} -powe
 add_global_connection -net {AVSS} -inst_pattern {.*} -pin_pattern {^avss$} -ground
 global_connect
 
+# analog supply
+source [file join [file dirname $::env(PDN_TCL)] analog_supply.tcl]
+
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # core grid

@@ -158,10 +158,74 @@ foreach inst [$block getInsts] {
   }
 }
 check { [llength $floating] == 0 } "every power and ground pin on a supply net ([names $floating])"
-foreach net {VDD VSS} {
+foreach net {VDD VSS AVDD AVSS} {
   set grid_error [catch { check_power_grid -net $net } message]
   check { !$grid_error && $message != 0 } "check_power_grid $net"
 }
+
+# analog supply apart from the core grid
+# A via counts with its whole outline on each of its layers.
+proc supply_shapes { net } {
+  set shapes {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if { [$box isVia] } {
+        set via [$box getBlockVia]
+        if { $via == "NULL" } {
+          set via [$box getTechVia]
+        }
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          lappend shapes [list [$layer getName] {*}$rect]
+        }
+      } else {
+        lappend shapes [list [[$box getTechLayer] getName] {*}$rect]
+      }
+    }
+  }
+  return $shapes
+}
+
+set analog {}
+foreach name {AVDD AVSS} {
+  set net [$block findNet $name]
+  if { $net != "NULL" } {
+    foreach shape [supply_shapes $net] {
+      lappend analog [list $name {*}$shape]
+    }
+  }
+}
+set touching {}
+if { [llength $analog] > 0 } {
+  set reach_x1 [tcl::mathfunc::min {*}[lmap shape $analog { lindex $shape 2 }]]
+  set reach_y1 [tcl::mathfunc::min {*}[lmap shape $analog { lindex $shape 3 }]]
+  set reach_x2 [tcl::mathfunc::max {*}[lmap shape $analog { lindex $shape 4 }]]
+  set reach_y2 [tcl::mathfunc::max {*}[lmap shape $analog { lindex $shape 5 }]]
+  set others {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "POWER" && [$net getSigType] != "GROUND" } {
+      continue
+    }
+    foreach shape [supply_shapes $net] {
+      lassign $shape layer x1 y1 x2 y2
+      if { $x1 <= $reach_x2 && $x2 >= $reach_x1 && $y1 <= $reach_y2 && $y2 >= $reach_y1 } {
+        lappend others [list [$net getName] {*}$shape]
+      }
+    }
+  }
+  foreach shape $analog {
+    lassign $shape name layer x1 y1 x2 y2
+    foreach other $others {
+      lassign $other other_name other_layer ox1 oy1 ox2 oy2
+      if { $other_name != $name && $other_layer == $layer &&
+           $x1 <= $ox2 && $ox1 <= $x2 && $y1 <= $oy2 && $oy1 <= $y2 } {
+        lappend touching "$name/$other_name on $layer at ([expr { $ox1 / double($dbu) }], [expr { $oy1 / double($dbu) }])"
+      }
+    }
+  }
+}
+check { [llength $analog] > 0 } "AVDD and AVSS straps drawn ([llength $analog] shapes)"
+check { [llength $touching] == 0 } "AVDD and AVSS touch no other supply net ([names [lsort -unique $touching]])"
 
 puts "$failures failed"
 exit [expr { $failures > 0 }]
