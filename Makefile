@@ -8,13 +8,18 @@ RESULTS = $(BUILD)/results/ihp-sg13g2/rumba_rx/base
 # synthesis never uses an input pad as a buffer.
 DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*
 
+# The receiver macro has no layout. The platform fixes the list of cells that
+# may stream empty, so the list is given again here with the macro added.
+GDS_EMPTY = RM_IHPSG13_.P_BITKIT_16x2_.*|rx_afe
+
 # The flow's own makefile asks for a stage's .sdc before that stage's recipe
 # has ended when it runs in parallel, so it always runs with one job.
 ORFS = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(BUILD) \
   NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS="$(DONT_USE)"
+  DONT_USE_CELLS="$(DONT_USE)" \
+  GDS_ALLOW_EMPTY='$(GDS_EMPTY)'
 
 .PHONY: synth floorplan place cts route gds check-floorplan check-placed ci-place ci-floorplan-check clean-flow
 

@@ -75,7 +75,20 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# Repair after the tree can stop with ODB-0445 on the root's non-default rule,
+# so the tree is built without one. CTS_ARGS replaces the two settings above and
+# must repeat them, or the tree breaks the fanout limit of 8.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# finishing
+# Decap cells break M1.b next to the signal wires, so the rows are filled with
+# plain fill cells only.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -67,6 +67,6 @@ connect_by_abutment
 
 place_bondpad -bond $::env(IO_BONDPAD_NAME) $taken \
   -offset [list 5.0 [expr { -1.0 * $::env(IO_BONDPAD_SIZE) }]]
-place_io_terminals */pad
+place_io_terminals IO_BOND_*/pad
 
 remove_io_rows
