@@ -13,3 +13,10 @@ column_outputs,place,func,slow,0.339,0.000,-0.398,0.098,,415649
 column_outputs,place,func,fast,2.549,0.000,-0.168,0.098,,415649
 column_outputs,place,shift,slow,0.339,0.000,-0.398,0.098,,415649
 column_outputs,place,shift,fast,4.177,0.000,-0.168,0.098,,415649
+route_trial,cts,func,slow,0.355,0.000,-0.214,,,
+route_trial,cts,func,fast,,,-0.148,,,
+route_trial,global_route,func,slow,-0.470,-1.270,,0,,
+route_trial,detail_route,func,slow,-0.330,-0.600,-0.260,,0,
+route_trial,signoff,func,slow,0.074,0.000,-0.041,0,0,498000
+route_trial,signoff,func,fast,,,-0.066,0,0,498000
+route_trial,signoff,shift,slow,-5.503,,-4.289,0,0,498000

@@ -34,8 +34,11 @@ are from commit 3ba02d1, whose RTL is the same.
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | passes | `signoff --only coverage` |
 
-The chip is not signed off. It has been taken through placement; clock tree, routing, GDS and
-the full `signoff` run are still to come, and every open item is listed in `signoff/pending`.
+The chip is not signed off. The flow of record stops at placement, and every open item is listed
+in `signoff/pending`. A routed trial of an earlier snapshot (run *Route trial*) reached a GDS with
+0 router violations and 0 antenna violations; `signoff` then read func setup as met (+0.074 ns)
+and found func hold 0.066 ns short at the fast corner, the shift mode unrepaired, and clock
+insertion of 3.1 to 4.0 ns against the 3 ns budget. Its script fixes are in the flow.
 
 Layout of the repository
 ------------------------
