@@ -29,7 +29,7 @@ are from commit 3ba02d1, whose RTL is the same.
 | standby power | at most 18% of full load | 17.7% (standard cells, ideal clocks, estimate) | `make power` |
 | macro sample bus and controls | 2.9 ns slow, 1.2 ns fast after `clk_out`; 2.9 ns setup | worst slack +4.63 ns setup, +1.19 ns hold (sample); +3.60 ns setup (lane_en), +0.11 ns hold (trim), placement with ideal clocks | `make macro-timing` |
 | utilization | at most 53% at the start | 31.9% | `make check-floorplan` |
-| placed cells | about 31,000 planned | 19,026 (16,892 synthesized) at a 42 UI window; planned size corrected | `doc/plan.rst`, Units |
+| placed cells | about 31,000 planned | 19,026 (16,892 synthesized) at a 42 UI window; planned size corrected | *Rumba-RX implementation plan*, Units |
 | static IR drop | 3% per rail | 0.27% VDD, 0.56% VSS (placed grid, feed at the south and west pads, estimate) | `make ir` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | passes | `signoff --only coverage` |
