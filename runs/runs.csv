@@ -20,3 +20,6 @@ route_trial,detail_route,func,slow,-0.330,-0.600,-0.260,,0,
 route_trial,signoff,func,slow,0.074,0.000,-0.041,0,0,498000
 route_trial,signoff,func,fast,,,-0.066,0,0,498000
 route_trial,signoff,shift,slow,-5.503,,-4.289,0,0,498000
+routed_flow,cts,func,slow,-4.430,-1624.640,,,,
+routed_flow,global_route,func,slow,-0.300,-1.900,-0.581,0,,
+routed_flow,detail_route,func,slow,-0.110,-0.110,,,0,

@@ -38,7 +38,10 @@ The chip is not signed off. The flow of record stops at placement, and every ope
 in `signoff/pending`. A routed trial of an earlier snapshot (run *Route trial*) reached a GDS with
 0 router violations and 0 antenna violations; `signoff` then read func setup as met (+0.074 ns)
 and found func hold 0.066 ns short at the fast corner, the shift mode unrepaired, and clock
-insertion of 3.1 to 4.0 ns against the 3 ns budget. Its script fixes are in the flow.
+insertion of 3.1 to 4.0 ns against the 3 ns budget. Its script fixes are in the flow, which has
+since routed the current design once (run *Flow of record through routing*: no overflow, no
+router or antenna violation, flow WNS -0.11 ns on the port reset into the forwarded-clock flops,
+23 hold misses), without a sign-off run yet.
 
 Layout of the repository
 ------------------------
