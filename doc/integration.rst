@@ -189,11 +189,10 @@ global placement and their order changes with each placement, so test patterns m
 from the final database. Chain 2 starts with the four falling-edge toggle flops of the forwarded
 clocks, and ``scan_in[2]`` is therefore captured on the falling edge of ``ref_clk``.
 
-The forwarded clock pins also launch on the falling edge in shift, which leaves 6.7 ns of the
-10 ns budget for the toggle flop, its wire and the pad. They keep 1.41 ns of slack at placement,
-and the clock tree's insertion of about 3 ns at the slow corner (estimate) will come out of it.
-A rising-edge launch in shift or a wider tester budget for these four pins is still to be
-chosen.
+The forwarded clock pins also launch on the falling edge in shift. The tester strobes them with
+the same 10 ns budget as the data pins, but counted from the falling edge of ``ref_clk``, half a
+period after the data pins' strobe. Scan inputs and outputs are timed from the mean clock arrival
+at the registers, and ``rst_n`` must be held high while the chains shift.
 
 Receiver macro
 --------------

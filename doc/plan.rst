@@ -137,6 +137,13 @@ data. The SDC declares it as a generated clock on the output port with the edges
 testbench assertion checks the same phase. Each port's data flops and toggle flop are placed
 together at its channel end so that their paths to the pads match.
 
+The toggle flop is released from reset by a rising-edge flop beside it, one core cycle after the
+port reset, and not by the port reset itself. The port reset comes from a synchronizer in
+``clk_rst`` across the die, and straight into the falling-edge flop its recovery check would have
+half a core period for that distance. The enable follows the port's first send by a core cycle,
+so the clock is still stopped when the toggle flop leaves reset. In test mode the toggle flop's
+reset comes from ``rst_n``, as every other reset does.
+
 The reference clock feeds the macro's PLL and ``clk_mon``. It is asynchronous to ``clk_core`` and
 ``clk_port``, and signals cross between them only through ``sync_bit`` and ``rst_sync``. The
 clock-loss cause is held in a reference-domain flop, and ``fault`` therefore rises without the core
