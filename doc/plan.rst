@@ -125,6 +125,8 @@ Branch clock gates sit directly after the root for lanes 1, 2 and 3, the pixel p
 ``cfg_dec``, the register write path, ``clk_rst`` and the fault logic stay on the ungated branch.
 Every gate is ``sg13g2_slgcp_1`` with its test enable on ``test_mode``. Synthesis adds enable gating
 below the branch gates with the same cell, which the flow takes off the platform's don't-use list.
+The flow puts the test enable of those inferred gates on ``scan_en``, so that a capture cycle in
+test mode keeps every register enable of the RTL.
 
 The port clock is a gated clock, not a flop-divided one. Its gate passes every second ``clk_core``
 pulse. ``clk_port`` therefore shares the root and the tree with ``clk_core`` and is balanced with

@@ -57,6 +57,8 @@ while { [gets $table line] >= 0 } {
   }
   set type [expr { $function == "AVDD" ? "-power" : "-ground" }]
   add_global_connection -net $function -inst_pattern "^[string map {. \\.} $name]\$" -pin_pattern {^pad$} $type
+  # The bond pad's pin is on the same net, or its abutment reads as a short.
+  add_global_connection -net $function -inst_pattern "^IO_BOND_[string map {. \\.} $name]\$" -pin_pattern {^pad$} $type
   lappend pads [list $function $pad]
 }
 close $table

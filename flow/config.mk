@@ -68,6 +68,10 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/pad_nets.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_supply.tcl
 export SCAN_CHAINS = 3
 export SETUP_SLACK_MARGIN = 0.05
+# Extracted routing loads long nets more than the estimates that repair
+# reads, so slew and capacitance are repaired with a margin.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 0.05
 
 # clock tree

@@ -8,3 +8,8 @@ set_false_path -from [get_ports {test_mode scan_en}] -to [get_ports {col*_data* 
 # With test_mode free, the scan-out muxes also pass the chain ends to col0 to
 # col2 data[0] against the forwarded clocks, a path that only shift uses.
 set_false_path -through [get_pins u_scan_mux*/A1]
+
+# The tree and its repairs aim below the 150 ps clock-pin slew allowed at the
+# typical corner, because the flow sees the slow corner's slews and routing
+# adds to them.
+set_max_transition 0.18 -clock_path [all_clocks]

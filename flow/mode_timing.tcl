@@ -4,7 +4,11 @@ foreach lib $::env(TIMING_LIBS) {
 read_db $::env(TIMING_ODB)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 read_sdc $::env(TIMING_SDC)
-estimate_parasitics -placement
+if { [info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) != "" } {
+  read_spef $::env(TIMING_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # clocks
 # Once the tree is built the clocks are propagated. A generated clock on an

@@ -1,3 +1,30 @@
+# always-on latency
+# The tree builder delays the ungated part of the core tree to match the gated
+# branches, which reach the SRAMs across the die. Those delay buffers toggle in
+# standby and push the capture flops of the sample bus later, so the ones ahead
+# of every clock gate are taken out again. Timing repair below answers the skew.
+set block [ord::get_db_block]
+set trunk [list [[[$block findInst u_clk_rst.u_root_mux.u_mux] findITerm X] getNet]]
+set always_on {}
+while { [llength $trunk] > 0 } {
+  set net [lindex $trunk 0]
+  set trunk [lrange $trunk 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { [string match delaybuf_* [$inst getName]] } {
+      lappend always_on [$inst getName]
+    }
+    lappend trunk [[$inst findITerm X] getNet]
+  }
+}
+puts "always-on delay buffers removed: [llength $always_on]"
+if { [llength $always_on] > 0 } {
+  remove_buffers {*}$always_on
+}
+
 # Port budgets follow the built tree, so the constraints are read again before
 # the timing repair that the tree step skips.
 set ::clock_tree_built 1

@@ -21,9 +21,10 @@ if { [llength $plain] > 0 } {
 }
 
 # clock gate test enables
-# Synthesis ties the test pin of the gates it infers low. Every gate opens in
-# test mode, so each tied test pin is moved onto test_mode.
-set test_mode_net [pad_core_net test_mode]
+# Synthesis ties the test pin of the gates it infers low. Each tied test pin is
+# moved onto scan_en, so that the chains shift through every gate while the
+# registers keep their enables in a capture cycle, as in the RTL.
+set scan_enable_net [pad_core_net scan_en]
 set moved 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] != $::env(CLOCK_GATE_CELL) } {
@@ -32,10 +33,10 @@ foreach inst [$block getInsts] {
   set test_pin [$inst findITerm SCE]
   if { [tie_driven [$test_pin getNet]] } {
     $test_pin disconnect
-    $test_pin connect $test_mode_net
+    $test_pin connect $scan_enable_net
     incr moved
   }
 }
-puts "clock gates moved onto test_mode: $moved"
+puts "clock gates moved onto scan_en: $moved"
 
 remove_idle_ties

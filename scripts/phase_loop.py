@@ -152,7 +152,7 @@ class Netlist:
             self.take(".")
             pin = name_of(self.take())
             self.take("(")
-            pins[pin] = self.parse_expression() if self.peek() != ")" else []
+            pins[pin] = self.parse_expression(implicit=True) if self.peek() != ")" else []
             self.take(")")
             if self.peek() == ",":
                 self.take(",")
@@ -160,13 +160,14 @@ class Netlist:
         self.take(";")
         self.instances.append((cell, name, pins))
 
-    # an expression becomes its bits, most significant first, with None for a constant
-    def parse_expression(self):
+    # an expression becomes its bits, most significant first, with None for a constant,
+    # and a plain name on an instance pin may be an implicit one-bit net
+    def parse_expression(self, implicit=False):
         token = self.take()
         if token == "{":
             bits = []
             while True:
-                bits.extend(self.parse_expression())
+                bits.extend(self.parse_expression(implicit))
                 if self.take() == "}":
                     return bits
         if "'" in token:
@@ -183,6 +184,8 @@ class Netlist:
             self.take("]")
             step = -1 if high >= low else 1
             return [f"{name}[{index}]" for index in range(high, low + step, step)]
+        if name not in self.widths and implicit:
+            self.widths[name] = None
         if name not in self.widths:
             raise CheckError(f"netlist: undeclared net {name}")
         if self.widths[name] is None:
