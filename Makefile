@@ -41,9 +41,68 @@ route: cts
 gds: route
 	$(ORFS) finish
 
+# seal ring and fill on the streamed chip
+# The kit's seal ring is a PCell, which loads only in KLayout with the kit's
+# technology. It is drawn alone at the die size and merged into the top cell.
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DIE_UM = 3100
+FINISH_WORK ?= $(CURDIR)/build/finish
+FINISHED_GDS ?= $(RESULTS)/rumba_rx.gds
+
+.PHONY: finish
+finish: $(FINISHED_GDS)
+
+$(FINISHED_GDS): $(RESULTS)/6_final.gds flow/finish/seal_fill.py
+	mkdir -p $(FINISH_WORK)
+	rm -f $(FINISH_WORK)/sealring.gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$(DIE_UM) -rd height=$(DIE_UM) -rd output=$(FINISH_WORK)/sealring.gds
+	$(PYTHON_EXE) flow/finish/seal_fill.py --gds $< --seal $(FINISH_WORK)/sealring.gds \
+	  --lef views/rx_afe.lef --out $@ --threads $(NUM_CORES)
+
+# change on the routed database as a variant of its own, then the flow's
+# final report and GDS for that variant
+ECO_SOURCE ?= $(RESULTS)
+ECO_VARIANT ?= eco
+ECO_WORK ?= $(BUILD)
+ECO_HOLD_MARGIN ?= 0.05
+ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/rumba_rx/$(ECO_VARIANT)
+ECO_LOGS = $(ECO_WORK)/logs/ihp-sg13g2/rumba_rx/$(ECO_VARIANT)
+ECO_REPORTS = $(ECO_WORK)/reports/ihp-sg13g2/rumba_rx/$(ECO_VARIANT)
+ECO_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(ECO_WORK) \
+  FLOW_VARIANT=$(ECO_VARIANT) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE)" \
+  GDS_ALLOW_EMPTY='$(GDS_EMPTY)'
+
+.PHONY: eco
+eco:
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	ECO_SOURCE=$(abspath $(ECO_SOURCE)) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
+	  ECO_LIBS_slow="$(LIBS_slow)" ECO_LIBS_fast="$(LIBS_fast)" ECO_LIBS_typ="$(LIBS_typ)" \
+	  ECO_PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+	  ECO_DONT_USE="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) NUM_CORES=$(NUM_CORES) \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
+	grep "^eco:" $(ECO_LOGS)/6_0_eco.log
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(abspath $(ECO_SOURCE))/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	$(ECO_ORFS) do-6_report do-gds
+	ls $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.v
+
+# chip abstract and timing views of the final database, one session a corner,
+# because with both corners loaded the fast view takes the slow delays
+.PHONY: views
+views:
+	$(foreach corner,fast slow,$(ECO_ORFS) CORNERS=$(corner) do-generate_abstract || exit 1;)
+	ls $(FINAL)/rumba_rx.lef $(FINAL)/rumba_rx_fast.lib $(FINAL)/rumba_rx_slow.lib
+
 check-floorplan:
 	openroad -exit -no_splash -python scripts/check_floorplan.py \
-	  --odb $(RESULTS)/3_place.odb --config flow/config.mk --pads flow/pad_table.csv
+	  --odb $(RESULTS)/$(STAGE).odb --config flow/config.mk --pads flow/pad_table.csv
 
 # constraints, macros and supplies of the placed chip, one session a mode
 CHECK_ODB ?= $(RESULTS)/3_place.odb
@@ -72,6 +131,8 @@ LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_s
 LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib \
             views/rx_afe_fast.lib $(IO_LIB)_fast_1p32V_3p6V_m40C.lib
 STAGE ?= 3_place
+# extracted parasitics of a routed stage; placement estimates when empty
+SPEF ?=
 TIMING_REPORTS = $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/timing
 
 .PHONY: timing image
@@ -79,7 +140,7 @@ timing:
 	mkdir -p $(TIMING_REPORTS)
 	$(foreach mode,func shift,$(foreach corner,slow fast, \
 	  TIMING_MODE=$(mode) TIMING_CORNER=$(corner) TIMING_STAGE=$(STAGE) TIMING_LIBS="$(LIBS_$(corner))" \
-	  TIMING_ODB=$(RESULTS)/$(STAGE).odb TIMING_SDC=constraints/$(mode).sdc FLOW_HOME=$(FLOW_HOME) \
+	  TIMING_ODB=$(RESULTS)/$(STAGE).odb TIMING_SPEF=$(SPEF) TIMING_SDC=constraints/$(mode).sdc FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash flow/mode_timing.tcl > $(TIMING_REPORTS)/$(STAGE)_$(mode)_$(corner).rpt 2>&1 || exit 1;))
 
 image:
@@ -95,9 +156,42 @@ check-cases:
 	python3 model/make_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-# standby against full-load standard-cell power
+# no signal or clock wire above the top routing layer
+check-layers:
+	LAYERS_ODB=$(RESULTS)/$(STAGE).odb LAYERS_TOP=Metal5 openroad -exit -no_splash scripts/check_layers.tcl
+
+# pad table document, generated from the ring's source table
+.PHONY: pads
+pads:
+	python3 scripts/pad_table.py --table flow/pad_table.csv --out doc/pads.rst
+	git diff --exit-code --stat -- doc/pads.rst
+
+# standby against full-load standard-cell power, on the synthesized RTL or,
+# with POWER_STAGE set, on that stage's netlist and parasitics
+POWER_STAGE ?=
+POWER_WORK ?= $(CURDIR)/build/power
 power:
-	python3 scripts/power/standby_check.py
+	python3 scripts/power/standby_check.py --work $(POWER_WORK) \
+	  $(if $(POWER_STAGE),--netlist $(RESULTS)/$(POWER_STAGE).v --odb $(RESULTS)/$(POWER_STAGE).odb \
+	    --spef $(RESULTS)/$(POWER_STAGE).spef)
+
+# clock insertion and skew by clock and sink kind, and clock net fanout, on
+# routed parasitics at the slow and fast corners
+CLOCK_STAGE ?= 6_final
+CLOCK_SPEF ?= $(RESULTS)/$(CLOCK_STAGE).spef
+CLOCK_REPORTS ?= $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/clock
+CLOCK_INSERTION_MAX ?= 3.0
+CLOCK_FANOUT_MAX ?= 8
+
+.PHONY: clock-tree
+clock-tree:
+	mkdir -p $(CLOCK_REPORTS)
+	failed=0; $(foreach corner,slow fast, \
+	  CLOCK_CORNER=$(corner) CLOCK_LIBS="$(LIBS_$(corner))" CLOCK_ODB=$(RESULTS)/$(CLOCK_STAGE).odb \
+	  CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=constraints/func.sdc \
+	  CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_FANOUT_MAX=$(CLOCK_FANOUT_MAX) \
+	  openroad -exit -no_splash scripts/clock_tree.tcl > $(CLOCK_REPORTS)/$(CLOCK_STAGE)_$(corner).rpt 2>&1 || failed=1; \
+	  sed -n '/^clock tree at/p; /^Error/p; /^\[ERROR/p; /^insertion/,$$p' $(CLOCK_REPORTS)/$(CLOCK_STAGE)_$(corner).rpt;) test $$failed = 0
 
 # sign-off checks that need only the sources
 SIGNOFF_JOBS ?= 4
@@ -107,9 +201,36 @@ ci-signoff: check-cases
 ci-early: ci-place
 	signoff run signoff/rumba_rx.toml --early $(RESULTS)/3_place.odb
 
+# sign-off from a clean checkout
+# The flow runs to GDS, the ECO stage repairs the routed database, and seal ring
+# and fill are added. The sign-off command and every own check on the final
+# layout then run, and the target fails if any of them failed.
+FINAL = $(BUILD)/results/ihp-sg13g2/rumba_rx/$(ECO_VARIANT)
+FINAL_CHECKS = reset-x-final phase-loop-final scan-shift macro-timing check-floorplan \
+               check-layers clock-tree power gatesim-final
+SIGNOFF_OUT ?= build/signoff/rumba_rx
+
+.PHONY: signoff final-checks
+signoff: gds
+	$(MAKE) eco
+	$(MAKE) finish RESULTS=$(FINAL)
+	status=0; \
+	  signoff run signoff/rumba_rx.toml -D build=$(patsubst $(CURDIR)/%,%,$(BUILD)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	  $(MAKE) final-checks || status=1; \
+	  exit $$status
+
+final-checks:
+	failed=""; \
+	for check in $(FINAL_CHECKS); do \
+	  $(MAKE) $$check RESULTS=$(FINAL) STAGE=6_final SPEF=$(FINAL)/6_final.spef POWER_STAGE=6_final \
+	    CLOCK_STAGE=6_final || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(FINAL_CHECKS)"
+
 # continuous integration
 .PHONY: check-cases power ci-signoff ci-early ci
-ci: check-cases ci-signoff ci-place ci-floorplan-check ci-early
+ci: check-cases pads ci-signoff ci-place ci-floorplan-check ci-early
 
 # four-state reset simulation and phase loop, on the synthesized netlist as well
 .PHONY: reset-x phase-loop
@@ -119,6 +240,22 @@ reset-x: synth
 
 phase-loop: synth
 	python3 scripts/phase_loop.py --netlist $(RESULTS)/1_2_yosys.v
+
+# the same two on the routed netlist
+.PHONY: reset-x-final phase-loop-final
+reset-x-final:
+	scripts/reset_x/run.sh netlist $(RESULTS)/6_final.v
+
+phase-loop-final:
+	python3 scripts/phase_loop.py --netlist $(RESULTS)/6_final.v
+
+# testbench runs on the routed netlist with the kit's cell, pad and SRAM models
+NETLIST ?= $(RESULTS)/6_final.v
+GATESIM_WORK ?= $(CURDIR)/build/gatefinal
+
+.PHONY: gatesim-final
+gatesim-final:
+	python3 scripts/gatesim/run.py --netlist $(NETLIST) --work $(GATESIM_WORK) --jobs 3
 
 # scan shift through every chain, and macro interface timing by corner
 .PHONY: scan-shift macro-timing
@@ -131,7 +268,7 @@ macro-timing:
 	mkdir -p $(MACRO_REPORTS)
 	failed=0; $(foreach corner,slow fast, \
 	  MACRO_CORNER=$(corner) MACRO_STAGE=$(STAGE) MACRO_LIBS="$(LIBS_$(corner))" \
-	  MACRO_ODB=$(RESULTS)/$(STAGE).odb MACRO_REPORT=$(MACRO_REPORTS)/$(STAGE)_$(corner).rpt FLOW_HOME=$(FLOW_HOME) \
+	  MACRO_ODB=$(RESULTS)/$(STAGE).odb MACRO_SPEF=$(SPEF) MACRO_REPORT=$(MACRO_REPORTS)/$(STAGE)_$(corner).rpt FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash scripts/macro_timing.tcl || failed=1;) test $$failed = 0
 
 # static drop of the core grid, fed only at the south and west supply pads

@@ -10,41 +10,38 @@ floorplan, clocks and timing budgets in *Rumba-RX implementation plan*. Neither 
 Hand-off views
 --------------
 
-The Makefile runs OpenROAD-flow-scripts from ``$FLOW_HOME`` and writes the flow's results to
-``build/flow/results/ihp-sg13g2/rumba_rx/base`` (``RESULTS`` below) and its reports to
-``build/flow/reports/ihp-sg13g2/rumba_rx/base``. The flow currently stops at placement. The
-targets for the clock tree, routing and GDS are in the Makefile, but GDS, the routed netlist and
-SPEF are not produced yet. The Makefile has no target for an abstract LEF or a Liberty model of
-the chip, and both will come with the routed flow.
+The Makefile runs OpenROAD-flow-scripts from ``$FLOW_HOME``. The flow writes its results to
+``build/flow/results/ihp-sg13g2/rumba_rx/base``, and the ECO stage (``make eco``) repairs the
+routed database as the flow variant ``eco`` in ``build/flow/results/ihp-sg13g2/rumba_rx/eco``
+(``FINAL`` below). ``make finish`` adds the seal ring and metal fill to the streamed GDS, and
+``make views`` writes the chip's abstract and timing views. ``make signoff`` runs all of them
+from a clean checkout, then the sign-off command and the project's own checks on ``FINAL``.
 
 .. csv-table::
-   :header: view, target, file, state
+   :header: view, target, file
 
-   pad table, source file, ``flow/pad_table.csv``, committed
-   "constraints, modes func and shift", source files, "``constraints/func.sdc``, ``constraints/shift.sdc``", committed
-   receiver macro abstract and timing, source files, "``views/rx_afe.lef``, ``views/rx_afe_slow.lib``, ``_typ.lib``, ``_fast.lib``", committed
-   synthesized netlist, ``make synth``, ``RESULTS/1_2_yosys.v``, built
-   placed database, ``make place``, ``RESULTS/3_place.odb``, built
-   timing by mode and corner, ``make timing``, ``timing/3_place_<mode>_<corner>.rpt`` in the reports, "built, placement with ideal clocks"
-   macro-interface timing, ``make macro-timing``, ``macro/3_place_<corner>.rpt`` in the reports, "built, placement with ideal clocks"
-   standby and full-load power, ``make power``, ``build/power/w42/standby/`` and ``full_load/``, "built, synthesized netlist, estimate"
-   layout picture, ``make image``, ``runs/rumba_rx_place.png``, built from the placed database
-   clock tree database, ``make cts``, ``RESULTS/4_cts.odb``, not built yet
-   routed database, ``make route``, ``RESULTS/5_route.odb``, not built yet
-   "GDS, routed netlist, SDC, SPEF", ``make gds``, "``RESULTS/6_final.gds``, ``6_final.v``, ``6_final.sdc``, ``6_final.spef``", not built yet
-   chip LEF and Liberty, no target yet, none, with the routed flow
+   pad table, source file, "``flow/pad_table.csv``, and *Rumba-RX pad table*"
+   "constraints, modes func and shift", source files, "``constraints/func.sdc``, ``constraints/shift.sdc``"
+   receiver macro abstract and timing, source files, "``views/rx_afe.lef``, ``views/rx_afe_slow.lib``, ``_typ.lib``, ``_fast.lib``"
+   synthesized netlist, ``make synth``, ``build/flow/results/ihp-sg13g2/rumba_rx/base/1_2_yosys.v``
+   "routed netlist, SDC, SPEF", ``make eco``, "``FINAL/6_final.v``, ``6_final.sdc``, ``6_final.spef``"
+   chip GDS with seal ring and fill, ``make finish``, ``FINAL/rumba_rx.gds``
+   chip LEF and Liberty, ``make views``, "``FINAL/rumba_rx.lef``, ``rumba_rx_slow.lib``, ``rumba_rx_fast.lib``"
+   macro-interface timing, ``make macro-timing``, ``macro/6_final_<corner>.rpt`` in the flow's reports
+   standby and full-load power, ``make power``, ``build/power/standby/`` and ``full_load/``
+   clock insertion and skew, ``make clock-tree``, ``clock/6_final_<corner>.rpt`` in the flow's reports
 
-``STAGE`` (default ``3_place``) points ``make timing``, ``make macro-timing``, ``make
-scan-shift`` and ``make image`` at a later database. The flow itself times with
-``flow/flow.sdc``, which reads ``func.sdc`` with ``test_mode`` and ``scan_en`` left free, and
-``6_final.sdc`` will be written from it. Sign-off uses the two mode files, and so should any
-timing of the integrated chip. Note that a generated clock on an output port gets no source
-latency from the timer. ``flow/mode_timing.tcl`` therefore gives each ``clk_col<k>`` its
-measured delay through the toggle flop and the pad, and a run with the SDC alone times the
-column outputs against a forwarded clock with no delay.
+The own checks take ``RESULTS`` and ``STAGE`` (``SPEF`` for a routed stage), and ``make
+final-checks`` runs them all on ``FINAL``. The flow itself times with ``flow/flow.sdc``, which
+reads ``func.sdc`` with ``test_mode`` and ``scan_en`` left free, and ``6_final.sdc`` is written
+from it. Sign-off uses the two mode files, and so should any timing of the integrated chip.
+Note that a generated clock on an output port gets no source latency from the timer.
+``flow/mode_timing.tcl`` therefore gives each ``clk_col<k>`` its measured delay through the
+toggle flop and the pad, and a run with the SDC alone times the column outputs against a
+forwarded clock with no delay.
 
 The flow streams in the layouts of the SRAMs, the pads and the bond pads. The receiver macro has
-no GDS in the repository, and seal ring and fill are not added yet.
+no GDS in the repository, and its outline stays empty of fill.
 
 Pad ring
 --------

@@ -1,10 +1,15 @@
 include = "signoff/rumba_rx.limits.toml"
 design = "design.json"
 
+# the flow's build folder, as the Makefile's BUILD
+[vars]
+build = "build/flow"
+
+# the ECO stage's database, and its GDS with seal ring and fill
 [files]
-synth = "build/flow/results/ihp-sg13g2/rumba_rx/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/rumba_rx/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/rumba_rx/base/6_final.gds"
+synth = "$build/results/ihp-sg13g2/rumba_rx/base/1_2_yosys.v"
+odb = "$build/results/ihp-sg13g2/rumba_rx/eco/6_final.odb"
+gds = "$build/results/ihp-sg13g2/rumba_rx/eco/rumba_rx.gds"
 
 # pads' timing views
 [[corner]]
@@ -50,13 +55,6 @@ reason = "lock and fault drive a 5 pF board load, above the 0.66 pF that sg13g2_
 name = ["lock", "fault"]
 load_ff = 5000
 
-# In test mode the reset synchronizers are bypassed and the tester drives rst_n
-# with the scan pins' budget.
-[[timing.port]]
-name = "rst_n"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-
 # digital inputs: the board's driver into the input pad
 [[timing.port]]
 name = ["ref_clk", "rst_n", "test_mode", "scan_en", "scan_in*"]
@@ -71,3 +69,38 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_en"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplanning and stitched after global placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released by rst_sync on the core clock (u_sync_count, u_sync_core) and on the reference clock (u_sync_ref)."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_mon.clock_good"]
+modes = ["func"]
+reason = "The clock monitor holds the core reset until the core clock is measured in range. Its clock-good flop on the reference clock is combined with rst_n ahead of u_sync_core, which releases the reset on the core clock."
+
+# core to reference
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_mon.gray_sync_bit[*].u_sync.d"]
+reason = "The core cycle count crosses in Gray code through one sync_bit a bit and is read only at a window end. Its flops are named by their output nets, because synthesis gives most of them the synchronizer inputs' names."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_regs.fault_core", "u_cfg_regs.fault_en[7]", "u_clk_mon.lanes_locked_q"]
+reason = "The core fault, the clock-loss enable and the registered lane lock are levels that the reference domain samples through sync_bit for the fault and lock pins."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_rst.monitor_restart", "u_clk_mon.clear_toggle_q"]
+reason = "A monitor restart lasts 16 core cycles, which is three reference cycles or more with the core clock in range. A loss clear is a toggle spaced by at least 16 core cycles. Each is therefore seen through its sync_bit."
+
+# reference to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_mon.loss_q"]
+reason = "The clock-loss cause is a level held on the reference clock. u_sync_loss brings it into the core, where it sets the sticky fault cause."

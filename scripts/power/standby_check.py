@@ -31,6 +31,11 @@ STANDBY_ENTRY_NS = 2000.0
 STANDBY_EXIT_NS = 500.0
 STANDBY_SHORTEST_NS = 10000.0
 
+# every branch gate after the root must pass no edge in standby, on the netlist
+BRANCH_GATES = ["lane1", "lane2", "lane3", "pix", "wr", "col0", "col1", "col2", "col3", "port"]
+
+STEP_TIMEOUT_S = 3600
+
 
 class CheckError(Exception):
     pass
@@ -40,12 +45,17 @@ def log(message):
     print("standby_check: " + message, flush=True)
 
 
-def run(command, output, cwd=ROOT, env=None):
+def run(command, output, cwd=ROOT, env=None, timeout=STEP_TIMEOUT_S):
     with open(output, "w") as handle:
         handle.write(" ".join(command) + "\n")
         handle.flush()
-        result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
-                                env=env)
+        try:
+            result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
+                                    env=env, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise CheckError("%s gave no result after %d s, see %s" % (command[0], timeout, output))
+        except FileNotFoundError as error:
+            raise CheckError(str(error))
     if result.returncode != 0:
         raise CheckError("%s failed (exit %d), see %s" % (command[0], result.returncode, output))
 
@@ -164,6 +174,95 @@ def build_bench(build, files, bench, models):
     run(command, os.path.join(sim, "build.log"))
     mark_done(stamp, key)
     return binary
+
+
+def build_netlist_bench(build, netlist, bench, models):
+    sim = os.path.join(build, "sim")
+    os.makedirs(sim, exist_ok=True)
+    binary = os.path.join(sim, "obj", "bench")
+    harness = os.path.join(HERE, "power_bench.sv")
+    cells = cell_models(build, models)
+
+    # Only the netlist's own nets are traced. A file under tracing_off also
+    # hides every instance declared in it, so the bench and the harness are
+    # left to the bench's own ranges.
+    config = trace_config(sim, bench[0])
+    with open(config, "a") as handle:
+        for path in [models, cells, os.path.join(ROOT, "tb", "rx_afe_model.sv")]:
+            handle.write('tracing_off -file "%s"\n' % path)
+
+    sources = [models, cells, netlist] + bench + [harness]
+    # The trace set-up of some 30,000 nets takes gcc half an hour as one function,
+    # so it is split and built without optimization.
+    command = ["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "-j", "4",
+               "-CFLAGS", "-O1", "--output-split-ctrace", "500", "-MAKEFLAGS", "OPT_SLOW=-O0",
+               "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
+               "--x-initial", "unique", "--x-assign", "unique",
+               "--Mdir", os.path.join(sim, "obj"), "--top-module", "power_bench", "-o", "bench",
+               "-I" + os.path.join(ROOT, "tb"), "-I" + ROOT, config] + sources
+    stamp = os.path.join(sim, "build.done")
+    key = digest(sources + [config], " ".join(command))
+    if is_done(stamp, key) and os.path.exists(binary):
+        return binary
+    log("building the traced testbench on %s" % netlist)
+    run(command, os.path.join(sim, "build.log"))
+    mark_done(stamp, key)
+    return binary
+
+
+MODULE_BLOCK = re.compile(r"^module\s+\\?(\w+)\b.*?^endmodule\b[^\n]*\n", re.M | re.S)
+
+
+def sequential_cells(liberty):
+    cells = []
+    name = None
+    for line in open(liberty):
+        found = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
+        if found:
+            name = found.group(1)
+        elif name and re.match(r"\s*(ff|latch|statetable|ff_bank|latch_bank)\s*\(", line):
+            cells.append(name)
+            name = None
+    return cells
+
+
+def cell_models(build, models):
+    """Combinational cells come from the typical Liberty and sequential ones from
+    cells.v, so that a flop or latch type without a model stops the build. Modules
+    that the bench models already hold (pads, the RTL's kit cells) are left out."""
+    out = os.path.join(build, "cells")
+    os.makedirs(out, exist_ok=True)
+    liberty = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                           "platforms", "ihp-sg13g2", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
+    own = os.path.join(HERE, "cells.v")
+    derived = os.path.join(out, "liberty_cells.v")
+    target = os.path.join(out, "cells.v")
+    stamp = os.path.join(out, "cells.done")
+    key = digest([liberty, own, models])
+    if is_done(stamp, key) and os.path.exists(target):
+        return target
+
+    script = "read_liberty -ignore_miss_func %s; delete %s; write_verilog -noattr %s" % (
+        liberty, " ".join(sequential_cells(liberty)), derived)
+    run(["yosys", "-q", "-p", script], os.path.join(out, "yosys.log"), env=dict(os.environ, TMPDIR="/tmp"))
+
+    given = {match.group(1) for match in MODULE_BLOCK.finditer(open(models).read())}
+    own_blocks = [(match.group(1), match.group(0)) for match in MODULE_BLOCK.finditer(open(own).read())]
+    derived_blocks = [(match.group(1), match.group(0)) for match in MODULE_BLOCK.finditer(open(derived).read())]
+    if not derived_blocks:
+        raise CheckError("no cell models in %s" % derived)
+    taken = given | {name for name, block in own_blocks}
+    with open(target, "w") as handle:
+        handle.write("`timescale 1ns / 1ps\n")
+        for name, block in own_blocks:
+            if name not in given:
+                handle.write(block)
+        for name, block in derived_blocks:
+            if name not in taken:
+                handle.write(block)
+    mark_done(stamp, key)
+    return target
 
 
 def simulate(binary, test, output, dump=None):
@@ -349,15 +448,235 @@ def measure(name, build, binary, test, window, synth):
     return result
 
 
+def net_activity(vcd, span_ps, table, summary):
+    """Toggle count and high time of every net that the netlist's own module
+    declares, over the dumped window. The values at the start of the dump only
+    set the state."""
+    dut = SCOPE.split(".")
+    scope = []
+    names = {}
+    vectors = {}
+    with open(vcd) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$scope":
+                scope.append(words[2])
+            elif words[0] == "$upscope":
+                scope.pop()
+            elif words[0] == "$var" and scope == dut:
+                width, ident, name = int(words[2]), words[3], words[4]
+                bus = re.fullmatch(r"\[(\d+):(\d+)\]", words[5]) if len(words) > 6 else None
+                if bus:
+                    high, low = int(bus.group(1)), int(bus.group(2))
+                    step = -1 if high >= low else 1
+                    bits = ["%s[%d]" % (name, index) for index in range(high, low + step, step)]
+                    if len(bits) != width:
+                        raise CheckError("unparsed variable in %s: %s" % (vcd, line.strip()))
+                    vectors.setdefault(ident, []).append(bits)
+                elif width == 1:
+                    names.setdefault(ident, []).append(name)
+                else:
+                    raise CheckError("unparsed variable in %s: %s" % (vcd, line.strip()))
+            elif words[0] == "$enddefinitions":
+                break
+        if not names:
+            raise CheckError("%s holds no net of %s" % (vcd, SCOPE))
+
+        value_of = {}
+        since = {}
+        high_ps = {}
+        toggles = {}
+        unknown = set()
+        start = None
+        now = 0
+        for line in handle:
+            head = line[0]
+            if head == "#":
+                now = int(line[1:])
+                if start is None:
+                    start = now
+                continue
+            if head in "01xzXZ":
+                value, ident = head, line[1:].strip()
+                if ident not in names:
+                    if ident in vectors:
+                        value = "b" + value
+                    else:
+                        continue
+            elif head in "bB":
+                value, ident = line[1:].split()
+                if ident not in vectors:
+                    continue
+                value = "b" + value
+            else:
+                continue
+            if value[0] == "b":
+                width = len(vectors[ident][0])
+                bits = value[1:]
+                bits = (bits[0] if bits[0] in "xXzZ" else "0") * (width - len(bits)) + bits
+                pairs = [((ident, position), bit) for position, bit in enumerate(bits)]
+            else:
+                pairs = [(ident, value)]
+            for key, bit in pairs:
+                old = value_of.get(key)
+                if old == bit:
+                    continue
+                value_of[key] = bit
+                if bit not in "01":
+                    unknown.add(key)
+                if old is None:
+                    since[key] = now
+                    continue
+                if old == "1":
+                    high_ps[key] = high_ps.get(key, 0) + now - since[key]
+                since[key] = now
+                toggles[key] = toggles.get(key, 0) + 1
+    if start is None:
+        raise CheckError("no value changes in %s" % vcd)
+    end = start + span_ps
+
+    rows = []
+    for ident, aliases in names.items():
+        rows += [(name, ident) for name in aliases]
+    for ident, buses in vectors.items():
+        for bits in buses:
+            rows += [(name, (ident, position)) for position, name in enumerate(bits)]
+    transitions = {}
+    with open(table, "w") as handle:
+        for name, key in rows:
+            if re.search(r'[\s{}\\"]', name):
+                raise CheckError("net name %r cannot be passed to OpenSTA" % name)
+            if key not in value_of:
+                raise CheckError("%s gives no value for %s" % (vcd, name))
+            high = high_ps.get(key, 0) + (end - since[key] if value_of[key] == "1" else 0)
+            count = toggles.get(key, 0)
+            transitions[name] = count
+            handle.write("%s %.9g %.6f %d\n" % (name, count / (span_ps / 1000.0), high / span_ps, count))
+    with open(summary, "w") as handle:
+        json.dump({"nets": len(rows), "span_ps": span_ps, "toggles": sum(transitions.values()),
+                   "unknown_nets": len(unknown)}, handle, indent=2)
+    return transitions
+
+
+def read_transitions(table):
+    transitions = {}
+    for line in open(table):
+        name, density, duty, count = line.split()
+        transitions[name] = int(count)
+    return transitions
+
+
+def measure_netlist(name, build, binary, test, window, netlist, spef, odb):
+    out = os.path.join(build, name)
+    os.makedirs(out, exist_ok=True)
+    start, end = window
+    vcd = os.path.join(out, "nets.vcd")
+    table = os.path.join(out, "nets.txt")
+    summary = os.path.join(out, "nets.json")
+    report = os.path.join(out, "power.rpt")
+    script = os.path.join(HERE, "power.tcl")
+    sdc = os.path.join(ROOT, "constraints", "func.sdc")
+
+    stamp = os.path.join(out, "dump.done")
+    key = digest([binary], "%s %.3f %.3f" % (test, start, end))
+    if not (is_done(stamp, key) and os.path.exists(vcd)):
+        log("%s: dumping test=%s from %.1f to %.1f ns" % (name, test, start, end))
+        simulate(binary, test, os.path.join(out, "dump.log"), (vcd, start, end))
+        mark_done(stamp, key)
+
+    stamp = os.path.join(out, "nets.done")
+    key = digest([vcd, os.path.abspath(__file__)])
+    if not (is_done(stamp, key) and os.path.exists(table)):
+        log("%s: counting net activity" % name)
+        net_activity(vcd, int(round((end - start) * 1000.0)), table, summary)
+        mark_done(stamp, key)
+
+    # The database holds the router's antenna diodes, which the SPEF names and
+    # the Verilog netlist leaves out, so it is read in place of the netlist.
+    stamp = os.path.join(out, "power.done")
+    key = digest([table, netlist, spef, script, sdc] + ([odb] if odb else []))
+    if not (is_done(stamp, key) and os.path.exists(report)):
+        log("%s: running OpenSTA" % name)
+        env = dict(os.environ, POWER_NETLIST=netlist, POWER_ACTIVITY=table, POWER_SPEF=spef,
+                   POWER_SDC=sdc, POWER_VIEWS=os.path.join(ROOT, "views"))
+        if odb:
+            env["POWER_ODB"] = odb
+            command = ["openroad", "-exit", "-no_splash", "-threads", "1", script]
+        else:
+            command = ["sta", "-no_splash", "-exit", script]
+        run(command, report, env=env)
+        mark_done(stamp, key)
+
+    with open(summary) as handle:
+        coverage = json.load(handle)
+    result = parse_report(report)
+    if "outputs" not in result or "driven" not in result:
+        raise CheckError("%s gives no count of annotated output pins or nets" % report)
+    if result["bare"]:
+        raise CheckError("%s: %d of %d driven nets have no parasitics in %s"
+                         % (name, result["bare"], result["driven"], spef))
+    if result["annotated"] != result["outputs"] or result["outputs"] == 0:
+        raise CheckError("%s: %d of %d output pins take their activity from the simulation"
+                         % (name, result["annotated"], result["outputs"]))
+    if result["clock_annotated"] != result["clock_outputs"] or result["clock_outputs"] == 0:
+        raise CheckError("%s: %d of %d clock network output pins take their activity from the simulation"
+                         % (name, result["clock_annotated"], result["clock_outputs"]))
+    if coverage["unknown_nets"]:
+        raise CheckError("%s: %d nets take X or Z in the window" % (name, coverage["unknown_nets"]))
+    result["coverage"] = coverage
+    result["window"] = window
+    result["transitions"] = read_transitions(table)
+    return result
+
+
+def branch_gate_nets(netlist):
+    """Output net of each branch clock gate, as the simulation names it."""
+    text = open(netlist).read()
+    nets = {}
+    for gate in BRANCH_GATES:
+        instance = "u_clk_rst.u_gate_%s.u_icg" % gate
+        found = re.search(r"\\%s\s+\((.*?)\);" % re.escape(instance), text, re.S)
+        pin = found and re.search(r"\.GCLK\(\s*\\?([^\s()]+)\s*\)", found.group(1))
+        if not pin:
+            raise CheckError("%s holds no branch gate %s with a GCLK net" % (netlist, instance))
+        nets[gate] = pin.group(1)
+    return nets
+
+
+def branch_gate_edges(gates, full, standby):
+    edges = {}
+    for gate, net in sorted(gates.items()):
+        for result in (full, standby):
+            if net not in result["transitions"]:
+                raise CheckError("the simulation holds no net %s of gate %s" % (net, gate))
+        if full["transitions"][net] == 0:
+            raise CheckError("branch gate %s (%s) passes no edge at full load" % (gate, net))
+        if standby["transitions"][net]:
+            edges["u_gate_%s" % gate] = standby["transitions"][net]
+    return edges
+
+
 GROUP_ROW = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+"
                        r"(\S+)\s+(\S+)\s+(\S+)\s+(\S+)")
-UNIT_ROW = re.compile(r"^(stdcell|macro|pad)\s+(\S+)\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$")
+UNIT_ROW = re.compile(r"^(stdcell|physical|macro|pad)\s+(\S+)\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$")
 
 
 def parse_report(path):
     text = open(path).read()
     found = re.search(r"Annotated (\d+) pin activities", text)
-    if not found:
+    pins = re.search(r"^Activity from simulation on (\d+) of (\d+) output pins$", text, re.M)
+    clocks = re.search(r"^Activity from simulation on (\d+) of (\d+) clock network output pins$", text, re.M)
+    parasitics = re.search(r"^Parasitics missing on (\d+) of (\d+) driven nets$", text, re.M)
+    if pins and clocks:
+        counts = {"annotated": int(pins.group(1)), "outputs": int(pins.group(2)),
+                  "clock_annotated": int(clocks.group(1)), "clock_outputs": int(clocks.group(2))}
+        if parasitics:
+            counts.update(bare=int(parasitics.group(1)), driven=int(parasitics.group(2)))
+    elif found:
+        counts = {"annotated": int(found.group(1))}
+    else:
         raise CheckError("no annotation count in %s" % path)
     groups = {}
     units = {}
@@ -383,10 +702,12 @@ def parse_report(path):
     if missing or not finished or not units:
         raise CheckError("%s is incomplete (%s)" % (path, ", ".join(missing) or "unit table"))
     stdcell = sum(values[4] for (kind, unit), values in units.items() if kind == "stdcell")
+    physical = sum(values[4] for (kind, unit), values in units.items() if kind == "physical")
     grouped = sum(groups[name][3] for name in ("Sequential", "Combinational", "Clock"))
-    if abs(stdcell - grouped) > 0.01 * max(grouped, 1e-12):
-        raise CheckError("%s: unit rows add up to %.4g W, the groups to %.4g W" % (path, stdcell, grouped))
-    return {"annotated": int(found.group(1)), "groups": groups, "units": units, "stdcell": stdcell}
+    if abs(stdcell + physical - grouped) > 0.01 * max(grouped, 1e-12):
+        raise CheckError("%s: unit rows add up to %.4g W, the groups to %.4g W"
+                         % (path, stdcell + physical, grouped))
+    return dict(counts, groups=groups, units=units, stdcell=stdcell)
 
 
 # report
@@ -395,34 +716,48 @@ def milliwatts(value):
     return "%.3f" % (value * 1e3)
 
 
-def print_summary(window_ui, full, standby, ratio):
+def print_summary(title, full, standby, ratio, netlist=None):
     units = sorted({unit for kind, unit in full["units"] if kind == "stdcell"},
                    key=lambda unit: (unit != "top", unit))
+    always_on_units = [unit for unit in ALWAYS_ON_UNITS if not (netlist and unit == "top")]
     print()
-    print("CDR_WINDOW_UI = %d, typical corner, standard cells only" % window_ui)
+    print("%s, typical corner, standard cells only" % title)
     print()
     print("%-12s %7s %11s %11s" % ("unit", "cells", "full mW", "standby mW"))
     for unit in units:
         cells = full["units"][("stdcell", unit)][0]
-        marker = " *" if unit in ALWAYS_ON_UNITS else ""
+        marker = " *" if unit in always_on_units else ""
         print("%-12s %7d %11s %11s%s" % (unit, cells, milliwatts(full["units"][("stdcell", unit)][4]),
                                         milliwatts(standby["units"][("stdcell", unit)][4]), marker))
     total_cells = sum(full["units"][("stdcell", unit)][0] for unit in units)
-    always_on = sum(full["units"][("stdcell", unit)][0] for unit in units if unit in ALWAYS_ON_UNITS)
+    always_on = sum(full["units"][("stdcell", unit)][0] for unit in units if unit in always_on_units)
     print("%-12s %7d %11s %11s" % ("total", total_cells, milliwatts(full["stdcell"]),
                                    milliwatts(standby["stdcell"])))
+    physical = [(kind, unit) for kind, unit in full["units"] if kind == "physical"]
+    if physical:
+        print("%-12s %7d %11s %11s  (fill, decap, antenna and ring filler cells, not counted)"
+              % ("physical", sum(full["units"][key][0] for key in physical),
+                 milliwatts(sum(full["units"][key][4] for key in physical)),
+                 milliwatts(sum(standby["units"][key][4] for key in physical))))
     print()
     print("always-on cells (*): %d of %d, %.1f%%" % (always_on, total_cells, 100.0 * always_on / total_cells))
     for name, result in (("full load", full), ("standby", standby)):
         groups = result["groups"]
         coverage = result["coverage"]
-        print("%-9s %.1f to %.1f ns: sequential %s, combinational %s, clock %s mW; "
-              "%d of %d flops annotated"
+        if netlist:
+            annotated = "%d of %d output pins and %d of %d clock network pins from the simulation" % (
+                result["annotated"], result["outputs"], result["clock_annotated"], result["clock_outputs"])
+        else:
+            annotated = "%d of %d flops annotated" % (coverage["flops_annotated"], coverage["flops"])
+        print("%-9s %.1f to %.1f ns: sequential %s, combinational %s, clock %s mW; %s"
               % (name, result["window"][0], result["window"][1], milliwatts(groups["Sequential"][3]),
-                 milliwatts(groups["Combinational"][3]), milliwatts(groups["Clock"][3]),
-                 coverage["flops_annotated"], coverage["flops"]))
-    print("The clock network is ideal: the clock gates, the root mux and the load of every clock")
-    print("pin are in these figures, the buffers of the clock tree are not.")
+                 milliwatts(groups["Combinational"][3]), milliwatts(groups["Clock"][3]), annotated))
+    if netlist:
+        print("The clock tree's buffers, the clock gates and the root mux are in these figures, with")
+        print("the activity of a zero-delay simulation of the netlist and the loads of its parasitics.")
+    else:
+        print("The clock network is ideal: the clock gates, the root mux and the load of every clock")
+        print("pin are in these figures, the buffers of the clock tree are not.")
     print()
     print("standby %s mW of full load %s mW: %.1f%% (limit %.0f%%)"
           % (milliwatts(standby["stdcell"]), milliwatts(full["stdcell"]), 100 * ratio, 100 * STANDBY_LIMIT))
@@ -431,20 +766,46 @@ def print_summary(window_ui, full, standby, ratio):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--window-ui", type=int, help="CDR_WINDOW_UI for a build copy of the RTL")
+    parser.add_argument("--netlist", help="gate-level netlist to simulate and measure in place of the RTL")
+    parser.add_argument("--spef", help="parasitics of the netlist")
+    parser.add_argument("--odb", help="database of the netlist, read for power in place of the Verilog")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "power"), help="build folder")
     parser.add_argument("--standby-test", default="standby")
     parser.add_argument("--standby-window", help="FROM_NS:TO_NS in place of the one found from the pins")
     parser.add_argument("--full-load-window", help="FROM_NS:TO_NS in place of the one found from the pins")
     options = parser.parse_args()
+    if bool(options.netlist) != bool(options.spef):
+        parser.error("--netlist and --spef go together")
+    if options.odb and not options.netlist:
+        parser.error("--odb needs --netlist")
+    if options.netlist and options.window_ui:
+        parser.error("--window-ui applies to the RTL only")
 
-    build_root = os.path.join(ROOT, "build", "power")
+    build_root = os.path.abspath(options.work)
+    problems = []
     try:
-        window_ui = options.window_ui or repository_window()
-        build = os.path.join(build_root, "w%d" % window_ui)
+        if options.netlist:
+            netlist = os.path.abspath(options.netlist)
+            spef = os.path.abspath(options.spef)
+            odb = os.path.abspath(options.odb) if options.odb else None
+            digest([netlist, spef] + ([odb] if odb else []))
+            title = "%s with %s" % (netlist, os.path.basename(spef))
+            build = os.path.join(build_root, os.path.splitext(os.path.basename(netlist))[0])
+        else:
+            window_ui = options.window_ui or repository_window()
+            title = "CDR_WINDOW_UI = %d" % window_ui
+            build = os.path.join(build_root, "w%d" % window_ui)
         os.makedirs(build, exist_ok=True)
-        files, bench = design_sources(build, window_ui)
+        with open(os.path.join(ROOT, "design.json")) as handle:
+            bench = [os.path.join(ROOT, name) for name in json.load(handle)["bench"]["files"]]
 
         models = bench_models(build_root)
-        binary = build_bench(build, files, bench, models)
+        if options.netlist:
+            gates = branch_gate_nets(netlist)
+            binary = build_netlist_bench(build, netlist, bench, models)
+        else:
+            files, bench = design_sources(build, window_ui)
+            binary = build_bench(build, files, bench, models)
 
         workload = simulate(binary, "workload", os.path.join(build, "events_workload.log"))
         strobes, locks, quiet = bench_events(workload, "workload")
@@ -461,13 +822,20 @@ def main():
         else:
             standby_window_ns = standby_window(strobes, locks, quiet)
 
-        synth = synthesize(build, files)
-        full = measure("full_load", build, binary, "workload", full_window, synth)
-        standby = measure("standby", build, binary, options.standby_test, standby_window_ns, synth)
-        edges = gated_clock_edges(os.path.join(build, "standby", "rtl.vcd"))
+        if options.netlist:
+            full = measure_netlist("full_load", build, binary, "workload", full_window, netlist, spef, odb)
+            standby = measure_netlist("standby", build, binary, options.standby_test, standby_window_ns,
+                                      netlist, spef, odb)
+            edges = branch_gate_edges(gates, full, standby)
+            log("%d branch gates pass edges at full load, %d in standby" % (len(gates), len(edges)))
+        else:
+            synth = synthesize(build, files)
+            full = measure("full_load", build, binary, "workload", full_window, synth)
+            standby = measure("standby", build, binary, options.standby_test, standby_window_ns, synth)
+            edges = gated_clock_edges(os.path.join(build, "standby", "rtl.vcd"))
         if edges:
-            raise CheckError("the standby window is not standby, gated clocks toggle (%s)"
-                             % ", ".join("%s %d edges" % item for item in sorted(edges.items())))
+            problems.append("the standby window is not standby, gated clocks toggle (%s)"
+                            % ", ".join("%s %d edges" % item for item in sorted(edges.items())))
     except (CheckError, OSError, ValueError) as error:
         log("FAIL: %s" % error)
         return 1
@@ -476,9 +844,12 @@ def main():
         log("FAIL: full-load power is zero")
         return 1
     ratio = standby["stdcell"] / full["stdcell"]
-    print_summary(window_ui, full, standby, ratio)
+    print_summary(title, full, standby, ratio, options.netlist)
     if ratio > STANDBY_LIMIT:
-        log("FAIL: standby is %.1f%% of full load, above %.0f%%" % (100 * ratio, 100 * STANDBY_LIMIT))
+        problems.append("standby is %.1f%% of full load, above %.0f%%" % (100 * ratio, 100 * STANDBY_LIMIT))
+    for problem in problems:
+        log("FAIL: %s" % problem)
+    if problems:
         return 1
     log("PASS: standby is %.1f%% of full load" % (100 * ratio))
     return 0

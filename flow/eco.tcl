@@ -1,0 +1,438 @@
+set source $::env(ECO_SOURCE)
+set results $::env(ECO_RESULTS)
+set reports $::env(ECO_REPORTS)
+set project [file dirname [file dirname [file normalize [info script]]]]
+set corners {slow fast typ}
+foreach path [list $source/6_final.odb $source/6_final.sdc $::env(ECO_PLATFORM_DIR)/setRC.tcl $::env(ECO_RCX_RULES)] {
+  if {![file exists $path]} {
+    error "eco: $path not found"
+  }
+}
+file mkdir $results $reports
+set_thread_count $::env(NUM_CORES)
+
+# libraries and database
+foreach corner $corners {
+  if {[llength $::env(ECO_LIBS_$corner)] == 0} {
+    error "eco: no Liberty files for the $corner corner"
+  }
+  foreach lib $::env(ECO_LIBS_$corner) {
+    read_liberty $lib
+  }
+}
+read_db $source/6_final.odb
+set block [ord::get_db_block]
+
+# parasitics
+# The flow's RC script writes its own via resistances into the database, and
+# the extraction reads them from there. The technology LEF's values are put
+# back first, so that the corners match sign-off's extraction.
+set lef [open $::env(ECO_PLATFORM_DIR)/lef/sg13g2_tech.lef]
+set layer ""
+set cut 0
+while {[gets $lef line] >= 0} {
+  if {[regexp {^LAYER\s+(\w+)} $line -> layer]} {
+    set cut 0
+  } elseif {[regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+    set cut 1
+  } elseif {$cut && [regexp {^\s+RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    puts "eco: $layer $ohms ohm a cut"
+  }
+}
+close $lef
+
+# The kit's extraction rules are nominal. The slow and fast corners scale the
+# capacitance by 1.12 and 0.88, the spread of the kit's other rule sets.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+write_spef $results/eco_nominal.spef
+set spef [open $results/eco_nominal.spef]
+set nominal [read $spef]
+close $spef
+file delete $results/eco_nominal.spef
+foreach {corner scale} {slow 1.12 fast 0.88 typ 1} {
+  set count [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled]
+  if {$count != 1} {
+    error "eco: the extracted SPEF has no *C_UNIT 1 PF line"
+  }
+  set spef [open $results/eco_$corner.spef w]
+  puts -nonewline $spef $scaled
+  close $spef
+}
+unset nominal scaled
+
+# modes and scenes
+# Each corner gets a mode of its own. With the corners in one mode, a
+# generated clock's latency mixes them (slow source latency at the fast
+# corner), which showed fast hold misses of 0.4 ns on clk_port and 1.6 ns at
+# the column pins that single-corner timing does not have.
+set ::clock_tree_built 1
+cd $project
+foreach corner $corners {
+  set_mode func_$corner
+  source $project/constraints/func.sdc
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+}
+
+# Shift mode has hold paths of its own: the scan inputs against the tree's
+# insertion, and functional paths between the reference and the core trees,
+# which are a crossing in func.
+foreach corner $corners {
+  set_mode shift_$corner
+  source $project/constraints/shift.sdc
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+}
+
+foreach corner $corners {
+  read_spef -name $corner $results/eco_$corner.spef
+  file delete $results/eco_$corner.spef
+}
+foreach corner $corners {
+  define_scene $corner -mode func_$corner -liberty $::env(ECO_LIBS_$corner) -spef $corner
+  define_scene shift_$corner -mode shift_$corner -liberty $::env(ECO_LIBS_$corner) -spef $corner
+}
+set scenes [concat $corners [lmap corner $corners { string cat shift_ $corner }]]
+
+# The resizer's buffering needs the platform's wire RC in every scene. Its via
+# values go into the database only now that the extraction is done.
+foreach scene $scenes {
+  sta::set_cmd_scene [sta::find_scene $scene]
+  source $::env(ECO_PLATFORM_DIR)/setRC.tcl
+}
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# Liberty's slew and capacitance limits of a pin, where it is neither on a pad
+# nor an antenna diode. Pads face the board, whose load lies beyond their own
+# Liberty limits.
+proc limit_violators {scene check} {
+  sta::redirect_string_begin
+  report_check_types -$check -violators -scenes $scene -digits 4
+  set lines [split [sta::redirect_string_end] \n]
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^\s*$|^max (slew|capacitance)$|^Pin\s+Limit|^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)$} $line -> name]} {
+      error "eco: unparsed line in the $check report: $line"
+    }
+    set pin [get_pins $name]
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[$master isPad] || [$master getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Register clock pins may see 150 ps at the typical corner, which Liberty does
+# not hold them to. The limit is taken 20 ps lower, because routing the whole
+# design again moved a pin from 140 to 149 ps. The slow corner's slew is the
+# larger, so it picks the pins to read at the typical one.
+proc slow_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 0.13} {
+      continue
+    }
+    sta::redirect_string_begin
+    report_slews -scenes typ -digits 4 $pin
+    set line [string trim [sta::redirect_string_end]]
+    if {![regexp {^\S+ \^ [\d.]+:([\d.]+) v [\d.]+:([\d.]+)$} $line -> rise fall]} {
+      error "eco: unparsed slew report: $line"
+    }
+    if {max($rise, $fall) > 0.13} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc report_scenes {title} {
+  puts "eco: $title"
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    set slew [llength [limit_violators $corner max_slew]]
+    set cap [llength [limit_violators $corner max_capacitance]]
+    set clock_pins [expr {$corner eq "typ" ? [llength [slow_clock_pins]] : "-"}]
+    set holds [llength [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0.0]]
+    puts [format "eco: %-4s setup %7.3f ns  hold %7.3f ns (%d endpoints)  slew %d  capacitance %d  clock pins %s" \
+      $corner [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}] \
+      $holds $slew $cap $clock_pins]
+  }
+  foreach corner $::corners {
+    set scene [sta::find_scene shift_$corner]
+    set holds [llength [find_timing_paths -path_delay min -scenes shift_$corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0.0]]
+    puts [format "eco: shift %-4s setup %7.3f ns  hold %7.3f ns (%d endpoints)" \
+      $corner [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}] $holds]
+  }
+}
+
+proc location {pins} {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {$x / [llength $pins] / double($microns)}] [expr {$y / [llength $pins] / double($microns)}]]
+}
+
+proc driver {pin} {
+  set net [get_nets -of_objects $pin]
+  if {[$pin is_driver]} {
+    return $pin
+  }
+  return [get_pins -of_objects $net -filter "direction == output"]
+}
+
+# The next drive strength of the same function (sg13g2_buf_2 to sg13g2_buf_4),
+# or nothing where the cell is the strongest.
+proc stronger {cell} {
+  if {![regexp {^(.*)_(\d+)$} $cell -> stem drive]} {
+    return ""
+  }
+  set best ""
+  foreach lib_cell [get_lib_cells ${stem}_*] {
+    set name [get_name $lib_cell]
+    if {[regexp "^${stem}_(\\d+)\$" $name -> other] && $other > $drive && ![get_property $lib_cell dont_use]} {
+      if {$best eq "" || $other < [lindex $best 0]} {
+        set best [list $other $name]
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
+set buffer_count 0
+proc add_buffer {cell loads prefix} {
+  incr ::buffer_count
+  set name ${prefix}_$::buffer_count
+  set load_names [lmap pin $loads { get_full_name $pin }]
+  insert_buffer -buffer_cell $cell -load_pins $load_names -location [location $loads] \
+    -buffer_name $name -net_name ${name}_net
+}
+
+# masters as read, for the placement step
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+report_scenes "routed database as read"
+
+remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+source $project/flow/global_route.tcl
+global_route -start_incremental
+
+set_dont_use $::env(ECO_DONT_USE)
+
+# clock drivers over their capacitance limit
+# The branch gates exist in one drive only, so such a driver gets a buffer
+# that takes its whole load.
+foreach corner $corners {
+  foreach pin [limit_violators $corner max_capacitance] {
+    if {![sta::is_clock $pin] || ![$pin is_driver]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set bigger [stronger $cell]
+    if {$bigger ne "" && [string match sg13g2_buf_* $cell]} {
+      replace_cell [get_cells -of_objects $pin] $bigger
+    } else {
+      add_buffer sg13g2_buf_16 $loads eco_clkbuf
+    }
+    puts "eco: [get_full_name $pin] ($cell) over its capacitance limit at $corner"
+  }
+}
+
+# register clock pins over the typical slew limit
+# A leaf buffer already at sg13g2_buf_16 whose sinks lie far apart slows the
+# far ones by its wire. Each group of slow sinks within 150 um then gets a
+# buffer of its own next to it.
+set slow_sinks [dict create]
+foreach pin [slow_clock_pins] {
+  dict lappend slow_sinks [get_full_name [driver $pin]] $pin
+}
+dict for {driver_name sinks} $slow_sinks {
+  set cell [get_property [get_cells -of_objects [get_pins $driver_name]] ref_name]
+  set bigger [stronger $cell]
+  if {$bigger ne "" && [string match sg13g2_buf_* $cell]} {
+    replace_cell [get_cells -of_objects [get_pins $driver_name]] $bigger
+    puts "eco: $driver_name resized to $bigger for [llength $sinks] clock pins"
+    continue
+  }
+  set groups {}
+  foreach sink $sinks {
+    lassign [location [list $sink]] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [location [lindex $groups $index]] group_x group_y
+      if {abs($x - $group_x) + abs($y - $group_y) < 150} {
+        lset groups $index [concat [lindex $groups $index] [list $sink]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $sink]
+    }
+  }
+  foreach group $groups {
+    add_buffer sg13g2_buf_8 $group eco_clkbuf
+  }
+  puts "eco: $driver_name ($cell) drives [llength $sinks] slow clock pins, [llength $groups] buffers added"
+}
+
+# data pins over their slew or capacitance limit
+# repair_design is left out. Without estimated parasitics (EST-0027) it sees no
+# wire, and it buffered nets that only antenna diodes took over the fanout
+# limit of 8. One of those buffers, an sg13g2_buf_1 for 14 loads, came out at
+# 396 fF and 2.5 ns once routed. The drivers that the extraction shows over a
+# limit are resized instead, or buffered where no stronger cell exists.
+for {set round 0} {$round < 3} {incr round} {
+  set drivers [dict create]
+  foreach corner $corners {
+    foreach check {max_slew max_capacitance} {
+      foreach pin [limit_violators $corner $check] {
+        if {![sta::is_clock $pin]} {
+          dict set drivers [get_full_name [driver $pin]] 1
+        }
+      }
+    }
+  }
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  dict for {driver_name unused} $drivers {
+    set inst [get_cells -of_objects [get_pins $driver_name]]
+    set cell [get_property $inst ref_name]
+    set bigger [stronger $cell]
+    if {$bigger ne ""} {
+      replace_cell $inst $bigger
+      puts "eco: $driver_name resized from $cell to $bigger"
+    } else {
+      set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver_name]] -filter "direction == input"]
+      add_buffer sg13g2_buf_8 $loads eco_drvbuf
+      puts "eco: $driver_name ($cell) buffered"
+    }
+  }
+}
+report_scenes "after slew and capacitance repair"
+
+# hold
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# The resizer can leave a few endpoints (RSZ-0064). Each gets a delay cell in
+# front of it, as long as its setup slack takes the cell.
+for {set round 0} {$round < 3} {incr round} {
+  set ends {}
+  foreach scene $scenes {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 0.0] {
+      set pin [get_property $path endpoint]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      if {[get_property $pin slack_max] > 1.0 && [lsearch -exact $ends $pin] < 0} {
+        lappend ends $pin
+      }
+    }
+  }
+  if {[llength $ends] == 0} {
+    break
+  }
+  foreach pin $ends {
+    add_buffer sg13g2_dlygate4sd3_1 [list $pin] eco_hold
+  }
+  puts "eco: [llength $ends] hold endpoints given a delay cell"
+}
+
+# setup
+if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+  repair_timing -setup -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+
+report_scenes "after timing repair"
+
+# placement
+# Cells that kept their place and master are locked while the new and resized
+# cells are legalized, so that no routed neighbour moves.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# routing
+# The router misreads its own wires on this database. Off-grid macro and pad
+# pins stopped it with DRT-1010 (non-orthogonal wire), and with those nets
+# cleared it still saw 168,000 violations in the untouched wires. Every signal
+# wire is therefore destroyed, and the whole design is routed again along the
+# kept guides, which the incremental global route renews for the changed nets.
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr routed
+  }
+}
+puts "eco: $routed nets routed again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+set route_args [list -output_drc $reports/eco_route_drc.rpt -output_maze $results/eco_maze.log -verbose 1]
+detailed_route {*}$route_args
+
+# antennas
+# Rerouted long nets can break the ratio again, so repair and routing repeat.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+set report [open $reports/eco_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+if {$violations > 0} {
+  error "eco: $violations routing violations remain, see $reports/eco_route_drc.rpt"
+}
+
+# fill and supplies
+# Decap cells break M1.b next to the signal wires, as in the flow.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+global_connect
+
+write_db $results/6_1_fill.odb
+file copy -force $source/6_final.sdc $results/6_1_fill.sdc

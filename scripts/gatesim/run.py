@@ -1,0 +1,169 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent.parent
+RESULTS = ROOT / "build/flow/results/ihp-sg13g2/rumba_rx/base"
+PDK = Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2/libs.ref"
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+STDCELL = FLOW_HOME / "platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v"
+IO = PDK / "sg13g2_io/verilog/sg13g2_io.v"
+SRAM = [PDK / "sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+        PDK / "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+BENCH = [ROOT / "tb/rx_link_pkg.sv", ROOT / "tb/rx_afe_model.sv"]
+
+# Longest first, so that three workers end close together. port_timing is the
+# only run in test mode, where the root clock mux and the scan outputs act.
+RUNS = [("resets", "random"), ("standby", "random"), ("workload", "random"),
+        ("workload", "ones"), ("port_timing", "random"), ("registers", "random")]
+
+
+class Failure(Exception):
+    pass
+
+
+def edit(source, target, changes):
+    text = Path(source).read_text()
+    for pattern, replacement, least in changes:
+        text, count = re.subn(pattern, replacement, text, flags=re.M)
+        if count < least:
+            raise Failure(f"{source}: {pattern!r} matched {count} times, expected at least {least}")
+    Path(target).write_text(text)
+    return Path(target)
+
+
+def cell_models(work):
+    # Verilator skips specify blocks, which drive the delayed_ copies of the
+    # inputs, so the cells read their pins directly. Q gets 0.1 ns because
+    # Verilator evaluates the kit's flop primitives like combinational logic,
+    # and with zero delay a flop can take the new value of the flop before it.
+    cells = edit(STDCELL, work / "sg13g2_stdcell.v", [
+        (r"^[ \t]*wire delayed_.*\n", "", 1),
+        (r"\bdelayed_(\w+)", r"\1", 1),
+        (r"^\tbuf \((Q|Q_N), (int_fwire_IQN?)\);", r"\tbuf #0.1 (\1, \2);", 1),
+    ])
+
+    # Verilator refuses an inout pad pin on an input port of the chip, so input
+    # and output pads get a direction. The analog pads stay as the kit has them.
+    io = Path(IO).read_text()
+    pads = re.split(r"(?=^module )", io, flags=re.M)
+    directed = 0
+    for index, text in enumerate(pads):
+        found = re.match(r"module sg13g2_IOPad(In|Out\d+mA) ", text)
+        if found:
+            pads[index] = text.replace("\tinout pad;", "\tinput pad;" if found.group(1) == "In" else "\toutput pad;")
+            directed += pads[index] != text
+    if directed < 4:
+        raise Failure(f"{IO}: {directed} input and output pads given a direction, expected 4")
+    (work / "sg13g2_io.v").write_text("".join(pads))
+    return [cells, work / "sg13g2_io.v"]
+
+
+def build(netlist, work, jobs, timeout):
+    if shutil.which("verilator") is None:
+        raise Failure("verilator not found")
+    for path in [netlist, STDCELL, IO, *SRAM, *BENCH, ROOT / "tb/rumba_rx_tb.sv"]:
+        if not Path(path).is_file():
+            raise Failure(f"missing {path}")
+    models = cell_models(work)
+    binary = work / "obj_dir/bench"
+    binary.unlink(missing_ok=True)
+    command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--Mdir", str(work / "obj_dir"),
+               "--top-module", "rumba_rx_tb", "--timescale", "1ns/1ps", "-DFUNCTIONAL",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
+               "-CFLAGS", "-O1", "-o", "bench",
+               *map(str, BENCH), *map(str, models), *map(str, SRAM), str(netlist), str(ROOT / "tb/rumba_rx_tb.sv")]
+    log = work / "build.log"
+    started = time.monotonic()
+    try:
+        with open(log, "w") as output:
+            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise Failure(f"build: no result after {timeout} s (see {log})")
+    if result.returncode != 0 or not binary.is_file():
+        errors = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("%Error")]
+        raise Failure(f"build: exit status {result.returncode} (see {log})\n  " + "\n  ".join(errors[:5]))
+    seconds = time.monotonic() - started
+    print(f"build: {seconds:.0f} s, {netlist}")
+    return binary, seconds
+
+
+def simulate(binary, work, test, start, seed, timeout):
+    name = f"{test}_{start}"
+    log = work / f"{name}.log"
+    if start == "ones":
+        state = ["+verilator+rand+reset+1"]
+    else:
+        state = ["+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
+    command = [str(binary), f"+test={test}", *state]
+    (work / f"{name}.cmd").write_text(" ".join(command) + "\n")
+    started = time.monotonic()
+    problems = []
+    try:
+        with open(log, "w") as output:
+            result = subprocess.run(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT, timeout=timeout)
+        if result.returncode != 0:
+            problems.append(f"exit status {result.returncode}")
+    except subprocess.TimeoutExpired:
+        problems.append(f"no result after {timeout} s")
+    seconds = time.monotonic() - started
+
+    # judge
+    lines = log.read_text(errors="replace").splitlines()
+    failures = [line for line in lines if line.startswith("BENCH FAIL") or line.startswith("%Error")]
+    if failures:
+        problems.append(f"{len(failures)} failure lines, first: {failures[0]}")
+    if lines.count("BENCH PASS") != 1 or not any(re.fullmatch(r"0 errors at .*", line) for line in lines):
+        problems.append("no BENCH PASS")
+    finish = next((found.group(1) for line in lines
+                   if (found := re.search(r"\$finish at (\S+);", line))), "?")
+    figure = next((line.split(None, 1)[1] for line in lines if line.startswith("FIGURE ")), "")
+    label = f"{test}, {start} start" + (f" (seed {seed})" if start == "random" else "")
+    verdict = "FAIL" if problems else "PASS"
+    print(f"{verdict} {label}: {finish} simulated in {seconds:.0f} s" + (f", {figure}" if figure else "")
+          + ("".join(f"\n  {problem}" for problem in problems)) + (f"\n  see {log}" if problems else ""),
+          flush=True)
+    return not problems, seconds
+
+
+def main():
+    parser = argparse.ArgumentParser(description="testbench runs on a gate-level netlist")
+    parser.add_argument("--netlist", default=str(RESULTS / "6_final.v"))
+    parser.add_argument("--work", default=str(ROOT / "build/gatefinal"))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--timeout", type=int, default=900, help="seconds for each run")
+    args = parser.parse_args()
+
+    work = Path(args.work).absolute()
+    work.mkdir(parents=True, exist_ok=True)
+    started = time.monotonic()
+    binary, build_seconds = build(Path(args.netlist).absolute(), work, args.jobs, 2400)
+
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda item: simulate(binary, work, *item[1], args.seed + item[0], args.timeout),
+                                enumerate(RUNS)))
+    passed = sum(ok for ok, _ in results)
+    total = time.monotonic() - started
+    summary = f"{passed} of {len(RUNS)} runs passed, build {build_seconds:.0f} s, total {total:.0f} s"
+    if passed != len(RUNS):
+        raise Failure(summary)
+    print(f"gatesim: PASS, {summary}")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except Failure as error:
+        print(f"gatesim: FAIL: {error}")
+        sys.exit(1)
+    except Exception as error:
+        print(f"gatesim: FAIL: {type(error).__name__}: {error}")
+        sys.exit(1)
