@@ -136,6 +136,7 @@ SPEF ?=
 TIMING_REPORTS = $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/timing
 
 .PHONY: timing image
+IMAGE ?= runs/rumba_rx_place.png
 timing:
 	mkdir -p $(TIMING_REPORTS)
 	$(foreach mode,func shift,$(foreach corner,slow fast, \
@@ -145,7 +146,7 @@ timing:
 
 image:
 	echo "read_db $(RESULTS)/$(STAGE).odb; write_def $(BUILD)/$(STAGE).def" | openroad -exit -no_splash
-	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/$(STAGE).def runs/rumba_rx_place.png \
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/$(STAGE).def $(IMAGE) \
 	  $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef views/rx_afe.lef

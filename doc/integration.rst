@@ -122,8 +122,7 @@ leave through identical ``sg13g2_IOPadOut30mA`` pads, and their pad delays large
    output delay against ``clk_col<k>``, "7.5 ns maximum, 0 ns minimum"
    board load, "10 pF on each column pin, ``col<k>_clk`` and ``col_load`` included"
    margin by design, "5.0 ns setup, 4.17 ns hold, less about 0.5 ns of OCV each (estimate)"
-   setup slack at placement (slow corner), "+2.90 ns on ``col0_data[0]``, 3.46 to 4.21 ns on the other ports"
-   slack after clock tree and routing, not measured yet
+   sign-off slack after routing and the ECO stage, "+2.33 ns setup (``col0_data[0]``, slow), +3.38 ns hold (``col_load``, slow), +3.55 ns hold (fast)"
 
 ``col_load`` is shared by the four column drivers, and its 10 pF must cover all four inputs and
 the trace. It is timed against each of the four forwarded clocks with the same budget. The edge

@@ -23,3 +23,14 @@ route_trial,signoff,shift,slow,-5.503,,-4.289,0,0,498000
 routed_flow,cts,func,slow,-4.430,-1624.640,,,,
 routed_flow,global_route,func,slow,-0.300,-1.900,-0.581,0,,
 routed_flow,detail_route,func,slow,-0.110,-0.110,,,0,
+release_flop,cts,func,slow,-0.432,-0.900,,,,
+release_flop,global_route,func,slow,-0.720,-5.470,,0,,
+release_flop,detail_route,func,slow,-0.680,-0.890,,,0,
+release_flop,signoff,func,slow,-0.019,-0.019,-0.061,0,,514560
+release_flop,signoff,func,fast,,,-0.064,0,,514560
+release_flop,signoff,shift,slow,,,-2.770,0,,514560
+always_on_delay,global_route,func,slow,-0.130,-0.340,,0,,
+always_on_delay,detail_route,func,slow,0.000,0.000,,,0,
+always_on_delay,eco_extraction,func,slow,0.484,0.000,-0.120,,,
+always_on_delay,eco_extraction,func,fast,3.079,0.000,-0.104,,,
+always_on_delay,eco_extraction,shift,slow,3.128,0.000,-3.871,,,
