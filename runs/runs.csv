@@ -34,3 +34,8 @@ always_on_delay,detail_route,func,slow,0.000,0.000,,,0,
 always_on_delay,eco_extraction,func,slow,0.484,0.000,-0.120,,,
 always_on_delay,eco_extraction,func,fast,3.079,0.000,-0.104,,,
 always_on_delay,eco_extraction,shift,slow,3.128,0.000,-3.871,,,
+first_signoff,signoff,func,slow,0.673,0.000,0.118,0,0,519688
+first_signoff,signoff,func,typical,2.463,0.000,0.094,0,0,519688
+first_signoff,signoff,func,fast,3.077,0.000,0.033,0,0,519688
+first_signoff,signoff,shift,slow,1.190,0.000,0.118,0,0,519688
+first_signoff,signoff,shift,fast,5.199,0.000,0.033,0,0,519688
