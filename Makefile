@@ -205,7 +205,7 @@ ci-early: ci-place
 # sign-off from a clean checkout
 # The flow runs to GDS, the ECO stage repairs the routed database, and seal ring
 # and fill are added. The sign-off command and every own check on the final
-# layout then run, and the target fails if any of them failed.
+# layout then run side by side, and the target fails if any of them failed.
 FINAL = $(BUILD)/results/ihp-sg13g2/rumba_rx/$(ECO_VARIANT)
 FINAL_CHECKS = reset-x-final phase-loop-final scan-shift macro-timing check-floorplan \
                check-layers clock-tree power gatesim-final
@@ -216,8 +216,10 @@ signoff: gds
 	$(MAKE) eco
 	$(MAKE) finish RESULTS=$(FINAL)
 	status=0; \
+	  $(MAKE) final-checks > $(BUILD)/final_checks.log 2>&1 & checks=$$!; \
 	  signoff run signoff/rumba_rx.toml -D build=$(patsubst $(CURDIR)/%,%,$(BUILD)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
-	  $(MAKE) final-checks || status=1; \
+	  wait $$checks || status=1; \
+	  tail -n 20 $(BUILD)/final_checks.log; \
 	  exit $$status
 
 final-checks:

@@ -76,7 +76,10 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The trunk crosses the die from the centre to the SRAM pairs. At 100 um its
+# stages were 0.1 ns each with light loads, and 200 um cut the longest
+# insertion at placement by 0.3 ns.
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Repair after the tree can stop with ODB-0445 on the root's non-default rule,

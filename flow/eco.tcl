@@ -45,22 +45,24 @@ close $lef
 # The kit's extraction rules are nominal. The slow and fast corners scale the
 # capacitance by 1.12 and 0.88, the spread of the kit's other rule sets.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-write_spef $results/eco_nominal.spef
-set spef [open $results/eco_nominal.spef]
-set nominal [read $spef]
-close $spef
-file delete $results/eco_nominal.spef
-foreach {corner scale} {slow 1.12 fast 0.88 typ 1} {
-  set count [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled]
-  if {$count != 1} {
-    error "eco: the extracted SPEF has no *C_UNIT 1 PF line"
-  }
-  set spef [open $results/eco_$corner.spef w]
-  puts -nonewline $spef $scaled
+proc extract_corners {} {
+  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+  write_spef $::results/eco_nominal.spef
+  set spef [open $::results/eco_nominal.spef]
+  set nominal [read $spef]
   close $spef
+  file delete $::results/eco_nominal.spef
+  foreach {corner scale} {slow 1.12 fast 0.88 typ 1} {
+    set count [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled]
+    if {$count != 1} {
+      error "eco: the extracted SPEF has no *C_UNIT 1 PF line"
+    }
+    set spef [open $::results/eco_$corner.spef w]
+    puts -nonewline $spef $scaled
+    close $spef
+  }
 }
-unset nominal scaled
+extract_corners
 
 # modes and scenes
 # Each corner gets a mode of its own. With the corners in one mode, a
@@ -92,10 +94,13 @@ foreach corner $corners {
   }
 }
 
-foreach corner $corners {
-  read_spef -name $corner $results/eco_$corner.spef
-  file delete $results/eco_$corner.spef
+proc read_corners {} {
+  foreach corner $::corners {
+    read_spef -name $corner $::results/eco_$corner.spef
+    file delete $::results/eco_$corner.spef
+  }
 }
+read_corners
 foreach corner $corners {
   define_scene $corner -mode func_$corner -liberty $::env(ECO_LIBS_$corner) -spef $corner
   define_scene shift_$corner -mode shift_$corner -liberty $::env(ECO_LIBS_$corner) -spef $corner
@@ -308,34 +313,41 @@ dict for {driver_name sinks} $slow_sinks {
 # limit of 8. One of those buffers, an sg13g2_buf_1 for 14 loads, came out at
 # 396 fF and 2.5 ns once routed. The drivers that the extraction shows over a
 # limit are resized instead, or buffered where no stronger cell exists.
-for {set round 0} {$round < 3} {incr round} {
-  set drivers [dict create]
-  foreach corner $corners {
-    foreach check {max_slew max_capacitance} {
-      foreach pin [limit_violators $corner $check] {
-        if {![sta::is_clock $pin]} {
-          dict set drivers [get_full_name [driver $pin]] 1
+proc repair_drivers {} {
+  set repaired {}
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers [dict create]
+    foreach corner $::corners {
+      foreach check {max_slew max_capacitance} {
+        foreach pin [limit_violators $corner $check] {
+          if {![sta::is_clock $pin]} {
+            dict set drivers [get_full_name [driver $pin]] 1
+          }
         }
       }
     }
-  }
-  if {[dict size $drivers] == 0} {
-    break
-  }
-  dict for {driver_name unused} $drivers {
-    set inst [get_cells -of_objects [get_pins $driver_name]]
-    set cell [get_property $inst ref_name]
-    set bigger [stronger $cell]
-    if {$bigger ne ""} {
-      replace_cell $inst $bigger
-      puts "eco: $driver_name resized from $cell to $bigger"
-    } else {
-      set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver_name]] -filter "direction == input"]
-      add_buffer sg13g2_buf_8 $loads eco_drvbuf
-      puts "eco: $driver_name ($cell) buffered"
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    dict for {driver_name unused} $drivers {
+      set inst [get_cells -of_objects [get_pins $driver_name]]
+      set cell [get_property $inst ref_name]
+      set bigger [stronger $cell]
+      if {$bigger ne ""} {
+        replace_cell $inst $bigger
+        lappend repaired [get_full_name $inst]
+        puts "eco: $driver_name resized from $cell to $bigger"
+      } else {
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver_name]] -filter "direction == input"]
+        add_buffer sg13g2_buf_8 $loads eco_drvbuf
+        lappend repaired [get_full_name $inst] eco_drvbuf_$::buffer_count
+        puts "eco: $driver_name ($cell) buffered"
+      }
     }
   }
+  return $repaired
 }
+repair_drivers
 report_scenes "after slew and capacitance repair"
 
 # hold
@@ -377,19 +389,22 @@ report_scenes "after timing repair"
 # placement
 # Cells that kept their place and master are locked while the new and resized
 # cells are legalized, so that no routed neighbour moves.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
-      [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc place_changed {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::masters $name] &&
+        [dict get $::masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+place_changed
 check_placement -verbose
 
 # routing
@@ -413,10 +428,55 @@ detailed_route {*}$route_args
 
 # antennas
 # Rerouted long nets can break the ratio again, so repair and routing repeat.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp
-  detailed_route {*}$route_args
+# The margin makes a repair round place diodes for nets just under the limit,
+# which a later reroute tipped over it.
+proc repair_routed_antennas {} {
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_route {*}$::route_args
+  }
 }
+repair_routed_antennas
+
+# electrical on the new wires
+# The full reroute moves long wires, and a few drivers that met their slew
+# limit on the old wires came out over it. The routed design is extracted
+# again, those drivers are resized, and only their nets are routed again.
+for {set round 0} {$round < 2} {incr round} {
+  extract_corners
+  read_corners
+  report_scenes "routed, electrical round $round"
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  set repaired [repair_drivers]
+  if {[llength $repaired] == 0} {
+    global_route -end_incremental
+    break
+  }
+  place_changed
+  set nets {}
+  foreach name $repaired {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $repaired] drivers changed after routing, [llength $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  repair_routed_antennas
+}
+
 check_antennas -report_file $reports/eco_antennas.log
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"

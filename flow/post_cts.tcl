@@ -17,12 +17,83 @@ while { [llength $trunk] > 0 } {
     if { [string match delaybuf_* [$inst getName]] } {
       lappend always_on [$inst getName]
     }
-    lappend trunk [[$inst findITerm X] getNet]
+    set next [[$inst findITerm X] getNet]
+    if { $next ne "NULL" } {
+      lappend trunk $next
+    }
   }
 }
 puts "always-on delay buffers removed: [llength $always_on]"
 if { [llength $always_on] > 0 } {
   remove_buffers {*}$always_on
+}
+
+# root drive
+# The root mux is placed at the die centre, and it drives both the tree's root
+# buffer and the always-on register tree near the receiver macro. On that wire
+# its output slew reached 1 ns and the mux alone took 0.87 ns at the slow
+# corner, so a strong buffer beside it takes both loads. It goes in after the
+# tree, because the tree builder does not build below a buffer at its root.
+set root_mux [$block findInst u_clk_rst.u_root_mux.u_mux]
+set root_loads {}
+foreach iterm [[[$root_mux findITerm X] getNet] getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend root_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+set microns [$block getDbUnitsPerMicron]
+set root_box [$root_mux getBBox]
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $root_loads \
+  -location [list [expr { [$root_box xMax] / double($microns) }] [expr { [$root_box yMin] / double($microns) }]] \
+  -buffer_name clkbuf_root -net_name clk_core_root
+puts "root buffer drives [llength $root_loads] clock pins"
+
+# clock fanout
+# At a buffer distance of 200 um the tree builder leaves a few subtree roots
+# driving 16 or 32 sinks, over Liberty's fanout limit of 8. Their loads are
+# halved by location until each group has at most 8, and every group gets a
+# buffer of its own at its centre.
+proc split_by_location {loads} {
+  if { [llength $loads] <= 8 } {
+    return [list $loads]
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set index [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set sorted [lsort -real -index $index $loads]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_by_location [lrange $sorted 0 [expr { $half - 1 }]]] \
+                 [split_by_location [lrange $sorted $half end]]]
+}
+set wide {}
+foreach net [$block getNets] {
+  if { ![string match clknet_* [$net getName]] } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+                          [expr { $x / double($microns) }] [expr { $y / double($microns) }]]
+    }
+  }
+  if { [llength $loads] > 8 } {
+    lappend wide $net $loads
+  }
+}
+set split_count 0
+foreach {net loads} $wide {
+  set groups [split_by_location $loads]
+  foreach group $groups {
+    incr split_count
+    set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] }]
+    set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group] }]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load $group { lindex $load 0 }] \
+      -location [list $x $y] -buffer_name clkbuf_split_$split_count -net_name clknet_split_$split_count
+  }
+  puts "clock net [$net getName] with [llength $loads] sinks split into [llength $groups] groups"
 }
 
 # Port budgets follow the built tree, so the constraints are read again before
