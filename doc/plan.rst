@@ -115,8 +115,10 @@ Clocks
    ``clk_ref``, port ``ref_clk``, 33.333 ns, 50%, func
    ``clk_scan``, "port ``ref_clk``, through the root mux", 33.333 ns, 50%, shift
 
-The root mux ``clk_mux`` sits at ``u_afe/clk_out``. It selects ``clk_out`` in normal operation and
-``ref_clk`` when ``test_mode`` is high. One tree from the mux drives every core and port register,
+The root mux ``clk_mux`` takes ``u_afe/clk_out``. It selects ``clk_out`` in normal operation and
+``ref_clk`` when ``test_mode`` is high. The mux is placed near the die centre, and a
+``sg13g2_buf_16`` beside it drives the tree, because the mux alone cannot drive the wire back to the
+always-on registers at the macro. One tree from the mux drives every core and port register,
 and paths between ``clk_core`` and ``clk_port`` are timed as ordinary synchronous paths of one core
 period.
 
@@ -321,7 +323,7 @@ unless a fast figure is given.
 
 The trim and lane-enable registers must reach the macro 2.9 ns before the next ``clk_out`` edge,
 which leaves 8.333 - 2.9 - 0.25 = 5.18 ns for clock insertion, clock to output and wire. The
-insertion is estimated from the root mux ``sg13g2_mux2_2`` (about 0.33 ns), a branch gate and an
+insertion is estimated from the root mux and its buffer (about 0.33 ns), a branch gate and an
 enable gate ``sg13g2_slgcp_1`` (about 0.33 ns each) and five to six buffer levels of
 ``sg13g2_buf_8`` at about 0.34 ns, 2.7 to 3.0 ns in all. Insertion is therefore held to 3 ns. With
 ``sg13g2_dfrbp_1`` at about 0.53 ns clock to output, 0.2 ns of wire and 5% OCV on the launch path,
