@@ -355,28 +355,34 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # The resizer can leave a few endpoints (RSZ-0064). Each gets a delay cell in
 # front of it, as long as its setup slack takes the cell.
-for {set round 0} {$round < 3} {incr round} {
-  set ends {}
-  foreach scene $scenes {
-    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
-                    -endpoint_path_count 1 -slack_max 0.0] {
-      set pin [get_property $path endpoint]
-      if {[$pin is_top_level_port]} {
-        continue
-      }
-      if {[get_property $pin slack_max] > 1.0 && [lsearch -exact $ends $pin] < 0} {
-        lappend ends $pin
+proc hold_cells {} {
+  set added {}
+  for {set round 0} {$round < 3} {incr round} {
+    set ends {}
+    foreach scene $::scenes {
+      foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+        set pin [get_property $path endpoint]
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        if {[get_property $pin slack_max] > 1.0 && [lsearch -exact $ends $pin] < 0} {
+          lappend ends $pin
+        }
       }
     }
+    if {[llength $ends] == 0} {
+      break
+    }
+    foreach pin $ends {
+      add_buffer sg13g2_dlygate4sd3_1 [list $pin] eco_hold
+      lappend added eco_hold_$::buffer_count
+    }
+    puts "eco: [llength $ends] hold endpoints given a delay cell"
   }
-  if {[llength $ends] == 0} {
-    break
-  }
-  foreach pin $ends {
-    add_buffer sg13g2_dlygate4sd3_1 [list $pin] eco_hold
-  }
-  puts "eco: [llength $ends] hold endpoints given a delay cell"
+  return $added
 }
+hold_cells
 
 # setup
 if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
@@ -438,11 +444,12 @@ proc repair_routed_antennas {} {
 }
 repair_routed_antennas
 
-# electrical on the new wires
-# The full reroute moves long wires, and a few drivers that met their slew
-# limit on the old wires came out over it. The routed design is extracted
-# again, those drivers are resized, and only their nets are routed again.
-for {set round 0} {$round < 2} {incr round} {
+# electrical and hold on the new wires
+# The full reroute moves long wires. A few drivers that met their slew limit
+# on the old wires came out over it, and one fast hold path lost 53 ps. The
+# routed design is extracted again, those drivers are resized, hold misses
+# get a delay cell, and only the changed nets are routed again.
+for {set round 0} {$round < 3} {incr round} {
   extract_corners
   read_corners
   report_scenes "routed, electrical round $round"
@@ -451,7 +458,7 @@ for {set round 0} {$round < 2} {incr round} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
-  set repaired [repair_drivers]
+  set repaired [concat [repair_drivers] [hold_cells]]
   if {[llength $repaired] == 0} {
     global_route -end_incremental
     break
@@ -471,7 +478,7 @@ for {set round 0} {$round < 2} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: [llength $repaired] drivers changed after routing, [llength $nets] nets routed again"
+  puts "eco: [llength $repaired] cells changed after routing, [llength $nets] nets routed again"
   global_route -end_incremental
   detailed_route {*}$route_args
   repair_routed_antennas
