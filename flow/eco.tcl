@@ -225,12 +225,15 @@ proc stronger {cell} {
 }
 
 set buffer_count 0
+# insert_buffer appends a number to the names that it is given, so the new
+# cell is found again as the driver of its first load.
 proc add_buffer {cell loads prefix} {
   incr ::buffer_count
   set name ${prefix}_$::buffer_count
   set load_names [lmap pin $loads { get_full_name $pin }]
   insert_buffer -buffer_cell $cell -load_pins $load_names -location [location $loads] \
     -buffer_name $name -net_name ${name}_net
+  return [get_full_name [get_cells -of_objects [driver [lindex $loads 0]]]]
 }
 
 # masters as read, for the placement step
@@ -339,8 +342,7 @@ proc repair_drivers {} {
         puts "eco: $driver_name resized from $cell to $bigger"
       } else {
         set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver_name]] -filter "direction == input"]
-        add_buffer sg13g2_buf_8 $loads eco_drvbuf
-        lappend repaired [get_full_name $inst] eco_drvbuf_$::buffer_count
+        lappend repaired [get_full_name $inst] [add_buffer sg13g2_buf_8 $loads eco_drvbuf]
         puts "eco: $driver_name ($cell) buffered"
       }
     }
@@ -375,8 +377,7 @@ proc hold_cells {} {
       break
     }
     foreach pin $ends {
-      add_buffer sg13g2_dlygate4sd3_1 [list $pin] eco_hold
-      lappend added eco_hold_$::buffer_count
+      lappend added [add_buffer sg13g2_dlygate4sd3_1 [list $pin] eco_hold]
     }
     puts "eco: [llength $ends] hold endpoints given a delay cell"
   }
@@ -466,7 +467,11 @@ for {set round 0} {$round < 3} {incr round} {
   place_changed
   set nets {}
   foreach name $repaired {
-    foreach iterm [[$block findInst $name] getITerms] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: changed cell $name not found"
+    }
+    foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
         lappend nets $net
