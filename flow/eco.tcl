@@ -24,30 +24,19 @@ read_db $source/6_final.odb
 set block [ord::get_db_block]
 
 # parasitics
-# The flow's RC script writes its own via resistances into the database, and
-# the extraction reads them from there. The technology LEF's values are put
-# back first, so that the corners match sign-off's extraction.
-set lef [open $::env(ECO_PLATFORM_DIR)/lef/sg13g2_tech.lef]
-set layer ""
-set cut 0
-while {[gets $lef line] >= 0} {
-  if {[regexp {^LAYER\s+(\w+)} $line -> layer]} {
-    set cut 0
-  } elseif {[regexp {^\s+TYPE\s+CUT\s*;} $line]} {
-    set cut 1
-  } elseif {$cut && [regexp {^\s+RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    puts "eco: $layer $ohms ohm a cut"
-  }
-}
-close $lef
-
-# The kit's extraction rules are nominal. The slow and fast corners scale the
-# capacitance by 1.12 and 0.88, the spread of the kit's other rule sets.
-define_process_corner -ext_model_index 0 X
+# Extraction drops the router's patch wires from the database, which would
+# then break the minimum-area rules, so it runs on a copy in a session of its
+# own. The kit's extraction rules are nominal. The slow and fast corners scale
+# the capacitance by 1.12 and 0.88, the spread of the kit's other rule sets.
 proc extract_corners {} {
-  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-  write_spef $::results/eco_nominal.spef
+  write_db $::results/eco_extract.odb
+  set ::env(EXTRACT_ODB) $::results/eco_extract.odb
+  set ::env(EXTRACT_SPEF) $::results/eco_nominal.spef
+  set log $::reports/eco_extract.log
+  if {[catch {exec openroad -exit -no_splash -threads $::env(NUM_CORES) $::project/flow/eco_extract.tcl >& $log} message]} {
+    error "eco: extraction failed, see $log: $message"
+  }
+  file delete $::results/eco_extract.odb
   set spef [open $::results/eco_nominal.spef]
   set nominal [read $spef]
   close $spef
