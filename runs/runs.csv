@@ -39,3 +39,16 @@ first_signoff,signoff,func,typical,2.463,0.000,0.094,0,0,519688
 first_signoff,signoff,func,fast,3.077,0.000,0.033,0,0,519688
 first_signoff,signoff,shift,slow,1.190,0.000,0.118,0,0,519688
 first_signoff,signoff,shift,fast,5.199,0.000,0.033,0,0,519688
+clean_checkout,global_route,func,slow,-0.295,-0.984,,0,,
+clean_checkout,detail_route,func,slow,-0.330,-0.330,,,0,
+clean_checkout,eco_extraction,func,slow,0.259,0.000,-0.201,,,
+clean_checkout,eco_extraction,func,fast,3.099,0.000,-0.028,,,
+clean_checkout,eco_extraction,shift,slow,3.178,0.000,-2.448,,,
+eco_patches,signoff,func,slow,0.298,0.000,0.112,0,,508968
+eco_patches,signoff,func,typical,2.562,0.000,0.067,0,,508968
+eco_patches,signoff,func,fast,3.116,0.000,0.006,0,,508968
+eco_patches,signoff,shift,slow,1.254,0.000,0.112,0,,508968
+eco_patches,signoff,shift,fast,5.219,0.000,0.006,0,,508968
+clean_checkout,signoff,func,slow,0.298,0.000,0.112,0,24711,508968
+clean_checkout,signoff,func,fast,3.116,0.000,0.006,0,24711,508968
+clean_checkout,signoff,shift,slow,1.254,0.000,0.112,0,24711,508968
