@@ -8,6 +8,8 @@ import odb
 AFE_MASTER = "rx_afe"
 SRAM_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 MAX_UTILIZATION = 53.0
+# outline fixed at RTL freeze
+MAX_DIE_AREA_UM2 = 9610000.0
 AFE_INSET_UM = 60.0
 AFE_HALO_UM = 40.0
 CHANNEL_UM = (100.0, 140.0)
@@ -61,6 +63,13 @@ dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 core = block.getCoreArea()
 insts = list(block.getInsts())
+
+# die outline
+die_w = die.dx() / dbu
+die_h = die.dy() / dbu
+check(die_w * die_h <= MAX_DIE_AREA_UM2,
+      f"die area {die_w * die_h:.0f} um2 ({die_w:.2f} x {die_h:.2f} um), limit {MAX_DIE_AREA_UM2:.0f} um2")
+check(die.dx() == die.dy(), f"die is square: {die_w:.2f} x {die_h:.2f} um")
 
 # utilization
 core_area = core.dx() * core.dy() / dbu**2
