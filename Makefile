@@ -94,11 +94,27 @@ eco:
 	ls $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.v
 
 # chip abstract and timing views of the final database, one session a corner,
-# because with both corners loaded the fast view takes the slow delays
+# because with several corners loaded the fast view takes the slow delays
+# The flow writes them beside the database it reads. They are therefore made in
+# a work folder of their own that links the final database, which can then be
+# read-only.
+VIEWS_WORK ?= $(CURDIR)/build/views
+CHIP_VIEWS = $(VIEWS_WORK)/results/ihp-sg13g2/rumba_rx/$(ECO_VARIANT)
+VIEW_CORNERS = slow typ fast
+VIEWS_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(VIEWS_WORK) \
+  FLOW_VARIANT=$(ECO_VARIANT) \
+  NUM_CORES=$(NUM_CORES)
+
 .PHONY: views
 views:
-	$(foreach corner,fast slow,$(ECO_ORFS) CORNERS=$(corner) do-generate_abstract || exit 1;)
-	ls $(FINAL)/rumba_rx.lef $(FINAL)/rumba_rx_fast.lib $(FINAL)/rumba_rx_slow.lib
+	ls $(FINAL)/6_final.odb $(FINAL)/6_final.sdc $(FINAL)/6_final.spef
+	mkdir -p $(CHIP_VIEWS)
+	rm -f $(CHIP_VIEWS)/rumba_rx.lef $(CHIP_VIEWS)/rumba_rx_*.lib
+	ln -sf $(abspath $(FINAL))/6_final.odb $(abspath $(FINAL))/6_final.sdc $(abspath $(FINAL))/6_final.spef $(CHIP_VIEWS)/
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_ORFS) CORNERS=$(corner) do-generate_abstract || exit 1;)
+	ls $(CHIP_VIEWS)/rumba_rx.lef $(foreach corner,$(VIEW_CORNERS),$(CHIP_VIEWS)/rumba_rx_$(corner).lib)
 
 check-floorplan:
 	openroad -exit -no_splash -python scripts/check_floorplan.py \
