@@ -116,6 +116,21 @@ views:
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_ORFS) CORNERS=$(corner) do-generate_abstract || exit 1;)
 	ls $(CHIP_VIEWS)/rumba_rx.lef $(foreach corner,$(VIEW_CORNERS),$(CHIP_VIEWS)/rumba_rx_$(corner).lib)
 
+# hand-off views of the final database and the sign-off run, with a manifest
+HANDOFF ?= $(CURDIR)/build/handoff
+SIGNOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SIGNOFF_MODES = func shift
+
+.PHONY: handoff
+handoff: views
+	python3 scripts/handoff.py --out $(HANDOFF) \
+	  rumba_rx.gds=$(FINAL)/rumba_rx.gds \
+	  rumba_rx.v=$(FINAL)/6_final.v \
+	  rumba_rx.lef=$(CHIP_VIEWS)/rumba_rx.lef \
+	  $(foreach corner,$(VIEW_CORNERS),rumba_rx_$(corner).lib=$(CHIP_VIEWS)/rumba_rx_$(corner).lib) \
+	  $(foreach corner,$(SIGNOFF_CORNERS),rumba_rx_$(corner).spef=$(SIGNOFF_OUT)/parasitics/$(corner).spef) \
+	  $(foreach mode,$(SIGNOFF_MODES),rumba_rx_$(mode).sdc=constraints/$(mode).sdc)
+
 check-floorplan:
 	openroad -exit -no_splash -python scripts/check_floorplan.py \
 	  --odb $(RESULTS)/$(STAGE).odb --config flow/config.mk --pads flow/pad_table.csv
