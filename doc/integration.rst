@@ -26,7 +26,9 @@ from a clean checkout, then the sign-off command and the project's own checks on
    synthesized netlist, ``make synth``, ``build/flow/results/ihp-sg13g2/rumba_rx/base/1_2_yosys.v``
    "routed netlist, SDC, SPEF", ``make eco``, "``FINAL/6_final.v``, ``6_final.sdc``, ``6_final.spef``"
    chip GDS with seal ring and fill, ``make finish``, ``FINAL/rumba_rx.gds``
-   chip LEF and Liberty, ``make views``, "``FINAL/rumba_rx.lef``, ``rumba_rx_slow.lib``, ``rumba_rx_fast.lib``"
+   chip LEF and Liberty, ``make views``, "``build/views/results/ihp-sg13g2/rumba_rx/eco/rumba_rx.lef``, ``rumba_rx_slow.lib``, ``_typ.lib``, ``_fast.lib``"
+   "SPEF by sign-off corner", ``make signoff``, "``build/signoff/rumba_rx/parasitics/<corner>.spef``"
+   hand-off folder, ``make handoff``, "``build/handoff/``"
    macro-interface timing, ``make macro-timing``, ``macro/6_final_<corner>.rpt`` in the flow's reports
    standby and full-load power, ``make power``, ``build/power/standby/`` and ``full_load/``
    clock insertion and skew, ``make clock-tree``, ``clock/6_final_<corner>.rpt`` in the flow's reports
@@ -42,6 +44,50 @@ forwarded clock with no delay.
 
 The flow streams in the layouts of the SRAMs, the pads and the bond pads. The receiver macro has
 no GDS in the repository, and its outline stays empty of fill.
+
+Hand-off folder
+~~~~~~~~~~~~~~~
+
+``make handoff`` runs ``make views`` and then copies the chip's views into ``build/handoff``
+under the names below, together with ``manifest.tsv``, which gives each file's size in bytes and
+its SHA-256. None of these files is kept in the repository. The folder is removed and written
+again on every run. If a view is missing or empty, the target fails with the name of each such
+view and leaves no folder behind. ``make finish`` and the sign-off run must therefore have
+completed on the same database first.
+
+.. csv-table::
+   :header: file, made by, copied from, use
+
+   ``rumba_rx.gds``, ``make finish``, ``FINAL/rumba_rx.gds``, "layout with seal ring and fill, for mask data preparation"
+   ``rumba_rx.v``, ``make eco``, ``FINAL/6_final.v``, "routed netlist, for gate-level simulation and for timing with the SPEF"
+   ``rumba_rx.lef``, ``make views``, "``rumba_rx.lef`` in the views folder", "abstract of the die with its pins and obstructions, for placing the chip as a block in a larger design"
+   "``rumba_rx_slow.lib``, ``_typ.lib``, ``_fast.lib``", ``make views``, "the same names in the views folder", "timing model of the chip at each corner, for timing it as a block"
+   "``rumba_rx_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``, ``_fast_1p32V_m40C.spef``", ``make signoff``, "``<corner>.spef`` in ``SIGNOFF_OUT/parasitics``", "parasitics of the routed netlist at each sign-off corner"
+   "``rumba_rx_func.sdc``, ``rumba_rx_shift.sdc``", source files, "``constraints/func.sdc``, ``constraints/shift.sdc``", "constraints of the two modes, as used at sign-off"
+
+The Liberty corners slow, typ and fast are those of the SPEF files with the same prefix. Each
+Liberty file is written in an OpenROAD session of its own from ``6_final.sdc`` and the ECO
+stage's ``6_final.spef``, so it models the chip as the flow times it, with ``test_mode`` and
+``scan_en`` free. All three files name their library ``rumba_rx`` and must be loaded as separate
+corners. The arcs of the forwarded clock pins ``col<k>_clk`` are referred to the pins themselves
+with negative delays, and the fall delay of the rising-edge arc of ``col0_clk`` has differed by
+up to 4.4 ns between runs on the same database. These arcs are not fit for board timing, which
+follows the budgets in Board-level timing. Note that the manifest's checksum of a Liberty file
+can change for the same reason.
+
+The sign-off run extracts the routed database once with the kit's OpenRCX rules and writes one
+SPEF per corner. The corners differ only in the capacitance unit of the header (``*C_UNIT``),
+which is 1.12 pF at slow, 1 pF at typ and 0.88 pF at fast, and wire resistance is the same in
+all three.
+
+The chip LEF and Liberty are made in ``build/views`` (``VIEWS_WORK``), which links
+``6_final.odb``, ``6_final.sdc`` and ``6_final.spef`` from ``FINAL`` instead of writing beside
+them. The database and sign-off run of another build can therefore be collected without writing
+to that build, while ``HANDOFF`` and ``VIEWS_WORK`` keep their defaults in this checkout:
+
+.. code-block:: sh
+
+   make handoff BUILD=<build>/flow SIGNOFF_OUT=<build>/signoff/rumba_rx
 
 Pad ring
 --------
