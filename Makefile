@@ -192,6 +192,12 @@ check-cases:
 check-layers:
 	LAYERS_ODB=$(RESULTS)/$(STAGE).odb LAYERS_TOP=Metal5 openroad -exit -no_splash scripts/check_layers.tcl
 
+# antenna rules with a diode counted only from the layer that joins it
+.PHONY: antenna-strict
+antenna-strict:
+	python3 scripts/antenna_strict.py --gds $(RESULTS)/rumba_rx.gds \
+	  --work $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/antenna_strict
+
 # pad table document, generated from the ring's source table
 .PHONY: pads
 pads:
@@ -239,7 +245,7 @@ ci-early: ci-place
 # layout then run side by side, and the target fails if any of them failed.
 FINAL = $(BUILD)/results/ihp-sg13g2/rumba_rx/$(ECO_VARIANT)
 FINAL_CHECKS = reset-x-final phase-loop-final scan-shift macro-timing check-floorplan \
-               check-layers clock-tree power gatesim-final
+               check-layers clock-tree power ir gatesim-final antenna-strict
 SIGNOFF_OUT ?= build/signoff/rumba_rx
 
 .PHONY: signoff final-checks
@@ -251,6 +257,7 @@ signoff: gds
 	  signoff run signoff/rumba_rx.toml -D build=$(patsubst $(CURDIR)/%,%,$(BUILD)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	  wait $$checks || status=1; \
 	  tail -n 20 $(BUILD)/final_checks.log; \
+	  $(MAKE) handoff || status=1; \
 	  exit $$status
 
 final-checks:

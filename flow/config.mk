@@ -82,12 +82,13 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-# Repair after the tree can stop with ODB-0445 on the root's non-default rule,
-# so the tree is built without one. CTS_ARGS replaces the two settings above and
-# must repeat them, or the tree breaks the fanout limit of 8.
+# The upper half of each tree's levels, the trunk down to the cluster
+# buffers, is routed at double spacing against crosstalk. Repair after the tree
+# and after global routing ran clean with that rule. CTS_ARGS replaces the two
+# settings above and must repeat them, or the tree breaks the fanout limit of 8.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                  -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr none
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr half
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 
 # routing

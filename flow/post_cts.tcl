@@ -131,5 +131,55 @@ foreach {clock port} $forwarded {
 }
 set_false_path -hold -to [get_ports {col*_data* col_load}]
 
+# forwarded-clock taps
+# The tree builder delays every register of a column branch to the core
+# tree's latency, about 1 ns behind the port clock's tree that holds the
+# port's data and load flops. The toggle flop that drives the forwarded clock
+# and its release flop are port registers too, so they get a buffer of their
+# own, fed from the branch at the point whose arrival matches the port's data
+# flops. In shift every port register is on clk_scan, and this keeps them
+# together.
+set buffer_delay 0.35
+for { set port 0 } { $port < 4 } { incr port } {
+  set toggle [get_cells "u_col$port.u_fwd.clk_out\$*"]
+  set release [get_cells "u_col$port.u_fwd.release_q\$*"]
+  set data_pins [get_pins "u_col$port.data\[*\]\$*/CLK"]
+  set sum 0.0
+  foreach pin $data_pins {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+  }
+  set target [expr { $sum / [llength $data_pins] - $buffer_delay }]
+
+  set inverter [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $toggle]/CLK]] -filter "direction == output"]]
+  set net [get_nets -of_objects [get_pins [get_full_name $inverter]/A]]
+  set tap ""
+  while { $tap eq "" } {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set arrival [get_property $driver arrival_max_rise]
+    set cell [get_cells -of_objects $driver]
+    if { $arrival <= $target || ![string match sg13g2_buf_* [get_property $cell ref_name]] } {
+      set tap $net
+    } else {
+      set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+    }
+  }
+
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_fwd_$port]
+  set clock_net [odb::dbNet_create $block clknet_fwd_$port]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet [get_full_name $tap]]
+  [$buffer findITerm X] connect $clock_net
+  foreach {inst pin} [list [get_full_name $inverter] A [get_full_name $release] CLK] {
+    set iterm [[$block findInst $inst] findITerm $pin]
+    $iterm disconnect
+    $iterm connect $clock_net
+  }
+  $buffer setLocation {*}[[$block findInst [get_full_name $toggle]] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "forwarded clock $port tapped at [get_full_name $tap] ([format %.3f $arrival] ns against a port mean of [format %.3f [expr { $target + $buffer_delay }]] ns)"
+}
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement

@@ -49,7 +49,6 @@ foreach inst [$block getInsts] {
   lappend keyed [list {*}[serpentine_key $inst $band] $inst]
 }
 set order [concat $lead [lmap item [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] { lindex $item 2 }]]
-set total [llength $order]
 
 # chain ends
 # The scan-out muxes sit by their pads. The southern part of the order goes to
@@ -66,20 +65,42 @@ if { [llength $muxes] != $chains } {
 }
 set muxes [lsort -index 0 -integer $muxes]
 
+# chain heads and tails
+# A chain's first flop captures scan_in and its last drives a column pin
+# through the scan-out mux, so both are port registers and must see clk_scan
+# within the port skew of the column registers. Each chain therefore starts
+# with a forwarded-clock toggle flop, a port register on the falling edge, and
+# ends on the data flop of the pin that its mux drives, which sits at that pad.
+set falling_count [llength [lsort -unique [lmap cell $falling { get_full_name $cell }]]]
+set heads [lrange $order 0 [expr { $falling_count - 1 }]]
+set order [lrange $order $falling_count end]
+set spare_heads [lrange $heads $chains end]
+set tails {}
+foreach entry $muxes {
+  set index [lindex $entry 1]
+  set names [lmap inst $order { string map {\\ {}} [$inst getName] }]
+  set positions [lsearch -all -glob $names "u_col$index.data\\\[0\\\]\\$*"]
+  if { [llength $positions] != 1 } {
+    utl::error FLW 21 "no single data flop for bit 0 of column port $index"
+  }
+  set tail [lindex $order [lindex $positions 0]]
+  lappend tails $tail
+  set order [lsearch -inline -all -exact -not $order $tail]
+}
+
 set scan_enable [pad_core_net scan_en]
-set per_chain [expr { ($total + $chains - 1) / $chains }]
+set per_chain [expr { ([llength $order] + $chains - 1) / $chains }]
 set first 0
+set chain_number 0
 foreach entry $muxes {
   lassign $entry y index mux
   set chain [lrange $order $first [expr { $first + $per_chain - 1 }]]
   incr first $per_chain
-
-  # A chain never ends on a synchronizer's first stage.
-  set last [expr { [llength $chain] - 1 }]
-  while { [string match *stage1* [[lindex $chain $last] getName]] } {
-    incr last -1
+  set chain [concat [lrange $heads $chain_number $chain_number] $chain [lrange $tails $chain_number $chain_number]]
+  if { $chain_number == 0 } {
+    set chain [concat [lindex $chain 0] $spare_heads [lrange $chain 1 end]]
   }
-  set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+  incr chain_number
 
   set previous [pad_core_net "scan_in\[$index\]"]
   foreach inst $chain {

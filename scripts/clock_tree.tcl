@@ -63,6 +63,31 @@ foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*" *] {
   lappend sinks [get_pins -of_objects $gate -filter "name == CLK"] {clock gates}
 }
 
+# macro interface
+# The registers that capture the receiver's sample bus or drive its trim and
+# lane enables are also counted on their own, because their budget across the
+# macro pins rests on the insertion limit.
+set interface {}
+foreach pin [get_pins -of_objects [get_cells u_afe]] {
+  if { [get_full_name $pin] eq [get_full_name $root] } {
+    continue
+  }
+  if { [get_property $pin direction] eq "output" } {
+    set registers [get_fanout -from $pin -endpoints_only -flat]
+  } else {
+    set registers [get_fanin -to $pin -startpoints_only -flat]
+  }
+  foreach register $registers {
+    foreach clock_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $register] -filter "name == CLK"] {
+      dict set interface [get_full_name $clock_pin] 1
+    }
+  }
+}
+puts "macro interface registers: [dict size $interface]"
+if { [dict size $interface] == 0 } {
+  lappend failures "no register found at the receiver macro's pins"
+}
+
 array set insertion {}
 foreach {pin kind} $sinks {
   set clocks [get_property $pin clocks]
@@ -82,6 +107,9 @@ foreach {pin kind} $sinks {
   set value [list [expr { ([$path arrival] - $edge_time) * 1e9 }] [get_full_name $pin]]
   lappend insertion($clock,$kind) $value
   lappend insertion($clock,all) $value
+  if { [dict exists $interface [get_full_name $pin]] } {
+    lappend insertion($clock,[list macro interface]) $value
+  }
 }
 
 proc summary { values } {
@@ -117,14 +145,14 @@ foreach clock [lsort $names] {
     }
   }
 
-  foreach kind [concat $kinds all] {
+  foreach kind [concat $kinds {{macro interface}} all] {
     if { ![info exists insertion($clock,$kind)] } {
       continue
     }
     set values $insertion($clock,$kind)
     lassign [summary $values] count low mean high skew latest
     puts [format "%-9s %-12s %6d %7.3f %7.3f %7.3f %7.3f  %s" $clock $kind $count $low $mean $high $skew $latest]
-    if { $corner eq "slow" && $from_root && $kind in {flops SRAMs} } {
+    if { $corner eq "slow" && $from_root && $kind in {flops SRAMs {macro interface}} } {
       set late 0
       foreach value $values {
         if { [lindex $value 0] > $insertion_max } {
