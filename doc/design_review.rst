@@ -81,12 +81,12 @@ run or check that covers it.
      - low
      - The trim and lane-enable outputs have 8.333 - 2.9 - 0.25 = 5.18 ns. A tree of about 3.3 ns at slow leaves about 1 ns for clock to output and wire.
      - The registers sit at the macro's east edge, and clock insertion is held to 3 ns at slow.
-     - macro-interface timing report
+     - ``make macro-timing``, the macro-interface row of ``make clock-tree``. Still open for the whole tree, whose far column registers exceed 3 ns (``signoff/pending``, ``clock_tree``)
    * - DR-14
      - low
      - A tie cell for each tied SRAM pin adds about 2,000 cells, and the placed count may pass 31,000 even at the smallest window.
      - Tied inputs share tie cells up to a fanout of 8. If 31,000 is still out of reach, the planned size is corrected.
-     - cell count at first synthesis
+     - cell count at first synthesis and at placement. 31,000 was out of reach, and the planned size is corrected to about 21,000 placed cells (*Rumba-RX implementation plan*, Units)
    * - DR-15
      - low
      - The clock gate with a test enable, ``sg13g2_slgcp_1``, is on the platform's don't-use list.

@@ -228,8 +228,9 @@ constraints nor simulated yet.
 Each chain holds about 1,450 flops. The counts above are those of the scan shift simulation on
 the placed database (*Scan shift and macro-interface timing*). The chains are stitched after
 global placement and their order changes with each placement, so test patterns must be taken
-from the final database. Chain 2 starts with the four falling-edge toggle flops of the forwarded
-clocks, and ``scan_in[2]`` is therefore captured on the falling edge of ``ref_clk``.
+from the final database. Every chain starts with a falling-edge toggle flop of a forwarded clock
+(chain 0 with two of them), so every ``scan_in`` is captured on the falling edge of ``ref_clk``.
+Each chain ends on the data flop of the pin that its scan-out mux drives.
 
 The forwarded clock pins also launch on the falling edge in shift. The tester strobes them with
 the same 10 ns budget as the data pins, but counted from the falling edge of ``ref_clk``, half a

@@ -116,11 +116,12 @@ Clocks
    ``clk_scan``, "port ``ref_clk``, through the root mux", 33.333 ns, 50%, shift
 
 The root mux ``clk_mux`` takes ``u_afe/clk_out``. It selects ``clk_out`` in normal operation and
-``ref_clk`` when ``test_mode`` is high. The mux is placed near the die centre, and a
+``ref_clk`` when ``test_mode`` is high. The tree builder places the mux near the die centre, and a
 ``sg13g2_buf_16`` beside it drives the tree, because the mux alone cannot drive the wire back to the
 always-on registers at the macro. One tree from the mux drives every core and port register,
 and paths between ``clk_core`` and ``clk_port`` are timed as ordinary synchronous paths of one core
-period.
+period. The upper half of each tree's levels is routed at double spacing (the tree builder's
+non-default rule) against crosstalk on the long trunks.
 
 Branch clock gates sit directly after the root for lanes 1, 2 and 3, the pixel path (deskew with
 ``pkt_dec``), the line writer, the core side of each column port, and the port clock. Lane 0,
@@ -139,7 +140,11 @@ Each forwarded clock ``col<k>_clk`` is driven by a toggle flop on the falling ed
 duty cycle and rises three half core periods, 12.5 ns, after the port clock edge that launches the
 data. The SDC declares it as a generated clock on the output port with the edges given above, and a
 testbench assertion checks the same phase. Each port's data flops and toggle flop are placed
-together at its channel end so that their paths to the pads match.
+together at its channel end so that their paths to the pads match. The toggle flop and its release
+flop take the clock from a buffer of their own, fed from the column branch at the point whose
+arrival matches the port's data flops. The tree builder would otherwise delay them with the rest
+of the branch to the core tree's latency, about 1 ns behind the port registers, which in shift
+mode share ``clk_scan`` with them.
 
 The toggle flop is released from reset by a rising-edge flop beside it, one core cycle after the
 port reset, and not by the port reset itself. The port reset comes from a synchronizer in
@@ -177,7 +182,9 @@ In shift mode every clock gate is open and the reset synchronizers are bypassed.
 every reset pin through ``rst_n``. Full scan uses three chains of equal length from ``scan_in[2:0]``
 to the outputs listed in *Rumba-RX interface*, section Chip pins. The four falling-edge toggle flops
 sit at the head of a chain, ahead of the rising-edge flops, so that the chain shifts one bit a cycle
-without lockup latches.
+without lockup latches. Each chain starts on a toggle flop and ends on the data flop of the column
+pin that its scan-out mux drives, so that both chain ends are port registers on the port clock's
+balance point.
 
 Pad ring
 --------
