@@ -502,6 +502,12 @@ and is lost at the first count out of range, including a stopped clock (count 0)
 core-clock-loss cause and holds the core and port resets. Only ``rst_n``, a completed measurement
 or a loss changes the clock-good state.
 
+The count is taken on a rising edge of ``ref_clk`` and holds the rising edges of the core clock
+since the previous window's count edge. A core clock edge at the same instant as a count edge
+may fall into either window. A window ends two reference cycles after its count edge, when the
+clock-good state and the core-clock-loss cause change, and ``lock`` and ``fault`` follow on the
+next rising edge of ``ref_clk``.
+
 Standby
 -------
 

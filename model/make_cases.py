@@ -510,7 +510,7 @@ def clock_loss():
     case.train(TRAINING)
     case.register([(REG_FAULT_CLR, ALL_CAUSES)])
     clear_slot = case.slot
-    case.idle(20)
+    case.idle(100)
     case.line(case.random_pixels(), 3)
     case.line(case.random_pixels(), 4)
     case.idle(700)
@@ -524,6 +524,10 @@ def clock_loss():
     case.at(clear_slot + 3)
     case.wait_pin("fault", 0, SETTLE_NS)
     case.guard("fault", 0)
+
+    # A gap of 14 core cycles drops exactly 3 symbols, so the lanes stay framed. With 6 of the
+    # cycles ahead of a count edge, each window loses at most 8 and the clock stays good.
+    case.clock_gap(-MONITOR_PIN_DELAY, 6, 14)
     case.end()
     return case
 

@@ -31,6 +31,10 @@ STANDBY_SETTLE = 256
 SOFT_RESET_CYCLES = 16
 REF_CYCLE = 4
 
+# clock monitor window, and the delay from its count edge to lock and fault, in reference cycles
+MONITOR_WINDOW = 32
+MONITOR_PIN_DELAY = 3
+
 # registers
 REG_MODE = 0x00
 REG_LANE_EN = 0x01
@@ -622,6 +626,10 @@ class Case:
     def test_mode(self, level):
         self.command(OP_TEST_MODE, level)
 
+    # core clock gap, placed against the last rise of fault
+    def clock_gap(self, phase, before, cycles):
+        self.command(OP_CLOCK_GAP, (cycles << 16) | (before << 8) | (phase % MONITOR_WINDOW))
+
     # link
     def start_segment(self, flush=True, repeat=1):
         self.repeat = repeat
@@ -864,6 +872,7 @@ OP_MARK = 0x0F
 OP_IDLE_CHECK = 0x10
 OP_WATCHDOG = 0x11
 OP_TEST_MODE = 0x12
+OP_CLOCK_GAP = 0x13
 
 PINS = {"lock": 0, "fault": 1}
 
