@@ -493,6 +493,11 @@ No port accepts a transfer while the logic behind it is in reset: a downstream p
 in reset is dropped with the configuration-drop cause, and groups reaching the pixel path in reset
 are discarded. The first cycle after a reset ends accepts a transfer normally.
 
+After a port-domain soft reset, no line burst starts earlier than 36 core cycles after the last
+rising edge of ``col<k>_clk`` before the reset. This interval holds the 16-cycle pulse, the
+release through the port clock's reset synchronizer and the start of the line. A line that has
+been written by the end of the reset starts after exactly this interval.
+
 Clock monitor
 ~~~~~~~~~~~~~
 

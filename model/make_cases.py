@@ -642,6 +642,12 @@ def resets():
     clear_slot = case.slot
     case.idle(10)
     case.line(case.random_pixels(), 32)
+
+    # port domain while line 40 is still sent and lanes 1 to 3 still carry line 41, which then
+    # waits for the reset, and the same with the write a cycle later
+    case.line(case.random_pixels(), 40, period=485)
+    case.line(case.random_pixels(), 41, period=485, packets=[(0, register_packet([(REG_SOFT_RST, RST_PORT)]))])
+    case.line(case.random_pixels(), 42, packets=[(0, register_packet([(REG_TRIM, 0), (REG_SOFT_RST, RST_PORT)]))])
     case.idle(700)
 
     release(case)
