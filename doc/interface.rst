@@ -493,6 +493,11 @@ No port accepts a transfer while the logic behind it is in reset: a downstream p
 in reset is dropped with the configuration-drop cause, and groups reaching the pixel path in reset
 are discarded. The first cycle after a reset ends accepts a transfer normally.
 
+After a port-domain soft reset, no line burst starts earlier than 36 core cycles after the last
+rising edge of ``col<k>_clk`` before the reset. This interval holds the 16-cycle pulse, the
+release through the port clock's reset synchronizer and the start of the line. A line that has
+been written by the end of the reset starts after exactly this interval.
+
 Clock monitor
 ~~~~~~~~~~~~~
 
@@ -501,6 +506,12 @@ count from 120 to 136 is in range. The core clock is good after four in-range co
 and is lost at the first count out of range, including a stopped clock (count 0). A loss sets the
 core-clock-loss cause and holds the core and port resets. Only ``rst_n``, a completed measurement
 or a loss changes the clock-good state.
+
+The count is taken on a rising edge of ``ref_clk`` and holds the rising edges of the core clock
+since the previous window's count edge. A core clock edge at the same instant as a count edge
+may fall into either window. A window ends two reference cycles after its count edge, when the
+clock-good state and the core-clock-loss cause change, and ``lock`` and ``fault`` follow on the
+next rising edge of ``ref_clk``.
 
 Standby
 -------
