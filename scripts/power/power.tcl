@@ -122,6 +122,77 @@ proc in_clock_network { inst } {
   return 1
 }
 
+# clock domains
+# Every branch gate leads a clock domain of its own, though the constraints give
+# most of them clk_core. Each domain is traced from its root through the clock
+# network cells to the register clock pins, and a register whose output carries
+# a clock, such as a forwarded column clock, passes its domain on.
+if { [info exists ::env(POWER_CELLS)] } {
+  set register_clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set register_clock_pins [get_full_name $pin] 1
+  }
+
+  set domain_of [dict create]
+  set clock_pin_domain [dict create]
+  set roots {}
+  foreach {gate domain} {lane1 clk_lane1 lane2 clk_lane2 lane3 clk_lane3 pix clk_pix wr clk_wr
+                         col0 clk_colw0 col1 clk_colw1 col2 clk_colw2 col3 clk_colw3 port clk_port} {
+    set icg u_clk_rst.u_gate_$gate.u_icg
+    dict set domain_of $icg $domain
+    lappend roots [get_nets -of_objects [get_pins $icg/GCLK]] $domain
+  }
+  lappend roots [get_nets -of_objects [get_pins u_afe/clk_out]] clk_core [get_nets ref_clk] clk_ref
+
+  foreach {root domain} $roots {
+    set queue [list $root]
+    while { [llength $queue] > 0 } {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction != output"] {
+        # top-level ports come back as pins of no cell
+        if { [catch { get_cells -of_objects $pin } inst] } {
+          continue
+        }
+        set name [get_full_name $inst]
+        if { [dict exists $domain_of $name] } {
+          continue
+        }
+        if { ![string match sg13g2_* [get_property $inst ref_name]] } {
+          dict set clock_pin_domain [get_full_name $pin] $domain
+          continue
+        }
+        if { [dict exists $register_clock_pins [get_full_name $pin]] } {
+          set carries 0
+          foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+            if { [llength [get_property $output clocks]] > 0 } {
+              set carries 1
+            }
+          }
+          if { !$carries } {
+            dict set domain_of $name $domain
+            continue
+          }
+        } elseif { ![in_clock_network $inst] } {
+          dict set clock_pin_domain [get_full_name $pin] $domain
+          continue
+        }
+        dict set domain_of $name $domain
+        foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+          set next [get_nets -quiet -of_objects $output]
+          if { [llength $next] > 0 && $next ne "NULL" } {
+            lappend queue $next
+          }
+        }
+      }
+    }
+  }
+  set cells_file [open $::env(POWER_CELLS) w]
+  dict for {pin domain} $clock_pin_domain {
+    puts $cells_file "clock_pin\t$pin\t$domain"
+  }
+}
+
 set scene [sta::cmd_scene]
 array set units {}
 foreach inst [get_cells -hierarchical *] {
@@ -160,6 +231,41 @@ foreach inst [get_cells -hierarchical *] {
                      [expr { $switching + $cell_switching }] \
                      [expr { $leakage + $cell_leakage }] \
                      [expr { $total + $cell_total }]]
+
+  # cells by domain
+  if { [info exists cells_file] && ($kind eq "stdcell" || $kind eq "macro") } {
+    set name [get_full_name $inst]
+    set loads {}
+    if { [dict exists $domain_of $name] } {
+      set domain [dict get $domain_of $name]
+      set role [expr { [in_clock_network $inst] ? "clock" : "register" }]
+    } elseif { $kind eq "macro" } {
+      set domain -
+      set role macro
+    } else {
+      set domain -
+      set role logic
+      foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $output]
+        if { [llength $net] == 0 || $net eq "NULL" } {
+          continue
+        }
+        foreach load [get_pins -quiet -of_objects $net -filter "direction != output"] {
+          lappend loads [get_full_name $load]
+        }
+      }
+    }
+    puts $cells_file [join [list cell $name $kind $unit $cell $role $domain $cell_total [join $loads]] "\t"]
+    set lib_cell [get_lib_cells -quiet */$cell]
+    if { $kind eq "macro" && [llength $lib_cell] > 0 && ![info exists library_file($cell)] } {
+      set library_file($cell) [get_property [get_property [lindex $lib_cell 0] library] filename]
+      puts $cells_file "liberty\t$cell\t$library_file($cell)"
+    }
+  }
+}
+
+if { [info exists cells_file] } {
+  close $cells_file
 }
 
 puts "Unit power (Watts)"
