@@ -36,6 +36,15 @@ BRANCH_GATES = ["lane1", "lane2", "lane3", "pix", "wr", "col0", "col1", "col2", 
 
 STEP_TIMEOUT_S = 3600
 
+# clock domains of the final netlist, the gated ones behind u_clk_rst.u_gate_*
+ALWAYS_ON_DOMAINS = ["clk_core", "clk_ref"]
+GATED_DOMAINS = ["clk_lane1", "clk_lane2", "clk_lane3", "clk_pix", "clk_wr",
+                 "clk_colw0", "clk_colw1", "clk_colw2", "clk_colw3", "clk_port"]
+SRAM_CELL = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+SRAM_LIBERTY = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lib",
+                            SRAM_CELL + "_typ_1p20V_25C.lib")
+RECEIVER_CELL = "rx_afe"
+
 
 class CheckError(Exception):
     pass
@@ -576,6 +585,7 @@ def measure_netlist(name, build, binary, test, window, netlist, spef, odb):
     table = os.path.join(out, "nets.txt")
     summary = os.path.join(out, "nets.json")
     report = os.path.join(out, "power.rpt")
+    cells = os.path.join(out, "cells.txt")
     script = os.path.join(HERE, "power.tcl")
     sdc = os.path.join(ROOT, "constraints", "func.sdc")
 
@@ -597,10 +607,10 @@ def measure_netlist(name, build, binary, test, window, netlist, spef, odb):
     # the Verilog netlist leaves out, so it is read in place of the netlist.
     stamp = os.path.join(out, "power.done")
     key = digest([table, netlist, spef, script, sdc] + ([odb] if odb else []))
-    if not (is_done(stamp, key) and os.path.exists(report)):
+    if not (is_done(stamp, key) and os.path.exists(report) and os.path.exists(cells)):
         log("%s: running OpenSTA" % name)
         env = dict(os.environ, POWER_NETLIST=netlist, POWER_ACTIVITY=table, POWER_SPEF=spef,
-                   POWER_SDC=sdc, POWER_VIEWS=os.path.join(ROOT, "views"))
+                   POWER_SDC=sdc, POWER_VIEWS=os.path.join(ROOT, "views"), POWER_CELLS=cells)
         if odb:
             env["POWER_ODB"] = odb
             command = ["openroad", "-exit", "-no_splash", "-threads", "1", script]
@@ -628,7 +638,104 @@ def measure_netlist(name, build, binary, test, window, netlist, spef, odb):
     result["coverage"] = coverage
     result["window"] = window
     result["transitions"] = read_transitions(table)
+    result["domains"] = domain_power(cells, result)
     return result
+
+
+def read_cells(path):
+    clock_pins = {}
+    cells = {}
+    libraries = {}
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "clock_pin":
+            clock_pins[fields[1]] = fields[2]
+        elif fields[0] == "liberty":
+            libraries[fields[1]] = fields[2]
+        elif fields[0] == "cell":
+            name, kind, unit, cell, role, domain, total = fields[1:8]
+            loads = fields[8].split() if len(fields) > 8 else []
+            cells[name] = dict(kind=kind, unit=unit, cell=cell, role=role, domain=domain,
+                               power=float(total), loads=loads)
+    return clock_pins, cells, libraries
+
+
+def logic_domains(cells, clock_pins):
+    """Domains of the registers and SRAM ports that each logic cell drives,
+    through any depth of logic."""
+    found = {}
+
+    def reach(name):
+        if name in found:
+            return found[name]
+        found[name] = set()
+        domains = set()
+        for load in cells[name]["loads"]:
+            instance, pin = load.rsplit("/", 1)
+            target = cells.get(instance)
+            if target is None:
+                continue
+            if target["role"] in ("register", "clock"):
+                domains.add(target["domain"])
+            elif target["cell"] == SRAM_CELL:
+                port = clock_pins.get("%s/%s_CLK" % (instance, pin.split("_")[0]))
+                if port:
+                    domains.add(port)
+            elif target["role"] == "logic":
+                domains |= reach(instance)
+        found[name] = domains
+        return domains
+
+    sys.setrecursionlimit(max(sys.getrecursionlimit(), 20000))
+    for name, cell in cells.items():
+        if cell["role"] == "logic":
+            reach(name)
+    return found
+
+
+def domain_power(path, result):
+    """Standard-cell power by clock domain, by always-on and gated logic, and
+    the power of the SRAMs and of the receiver macro."""
+    clock_pins, cells, libraries = read_cells(path)
+    if SRAM_CELL not in libraries:
+        raise CheckError("%s holds no %s" % (path, SRAM_CELL))
+    if os.path.realpath(libraries[SRAM_CELL]) != os.path.realpath(SRAM_LIBERTY):
+        raise CheckError("%s is read from %s, not from the kit's %s"
+                         % (SRAM_CELL, libraries[SRAM_CELL], SRAM_LIBERTY))
+    reached = logic_domains(cells, clock_pins)
+
+    rows = {}
+    split = {"always-on": [0, 0.0], "gated": [0, 0.0]}
+    macros = {}
+    for name, cell in cells.items():
+        if cell["kind"] == "macro":
+            entry = macros.setdefault(cell["cell"], [0, 0.0])
+            entry[0] += 1
+            entry[1] += cell["power"]
+            continue
+        if cell["role"] == "logic":
+            domains = reached[name]
+            domain = next(iter(domains)) if len(domains) == 1 else ("several" if domains else "none")
+            always_on = bool(domains & set(ALWAYS_ON_DOMAINS)) if len(domains) > 1 else domain not in GATED_DOMAINS
+        else:
+            domain = cell["domain"]
+            always_on = domain in ALWAYS_ON_DOMAINS
+        always_on = always_on or cell["unit"] in ALWAYS_ON_UNITS
+        row = rows.setdefault(domain, {"cells": 0, "clock": 0.0, "register": 0.0, "logic": 0.0})
+        row["cells"] += 1
+        row[cell["role"]] += cell["power"]
+        entry = split["always-on" if always_on else "gated"]
+        entry[0] += 1
+        entry[1] += cell["power"]
+
+    unknown = sorted(set(rows) - set(ALWAYS_ON_DOMAINS + GATED_DOMAINS + ["several", "none"]))
+    if unknown:
+        raise CheckError("%s: cells in unknown domains %s" % (path, ", ".join(unknown)))
+    total = sum(row["clock"] + row["register"] + row["logic"] for row in rows.values())
+    if abs(total - result["stdcell"]) > 1e-3 * max(result["stdcell"], 1e-12):
+        raise CheckError("%s: the domains add up to %.4g W, the standard cells to %.4g W"
+                         % (path, total, result["stdcell"]))
+    return dict(rows=rows, split=split, macros=macros, libraries=libraries)
 
 
 def branch_gate_nets(netlist):
@@ -716,7 +823,53 @@ def milliwatts(value):
     return "%.3f" % (value * 1e3)
 
 
-def print_summary(title, full, standby, ratio, netlist=None):
+def print_domains(name, result, test):
+    domains = result["domains"]
+    rows = domains["rows"]
+    print()
+    print("%s, test=%s from %.1f to %.1f ns" % (name, test, result["window"][0], result["window"][1]))
+    print()
+    print("%-18s %7s %9s %9s %9s %9s" % ("clock domain", "cells", "tree mW", "regs mW", "logic mW", "total mW"))
+    for domain in ALWAYS_ON_DOMAINS + GATED_DOMAINS + ["several", "none"]:
+        row = rows.get(domain, {"cells": 0, "clock": 0.0, "register": 0.0, "logic": 0.0})
+        total = row["clock"] + row["register"] + row["logic"]
+        print("%-18s %7d %9s %9s %9s %9s" % (domain, row["cells"], milliwatts(row["clock"]),
+                                            milliwatts(row["register"]), milliwatts(row["logic"]),
+                                            milliwatts(total)))
+    for group in ("always-on", "gated"):
+        cells, power = domains["split"][group]
+        print("%-18s %7d %39s" % (group, cells, milliwatts(power)))
+    print("%-18s %7d %39s" % ("standard cells", sum(row["cells"] for row in rows.values()),
+                                milliwatts(result["stdcell"])))
+    count, power = domains["macros"].get(SRAM_CELL, (0, 0.0))
+    print("%-18s %7d %39s" % ("SRAM", count, milliwatts(power)))
+
+
+def print_summary(title, full, standby, ratio, netlist=None, standby_test="standby"):
+    if netlist:
+        print()
+        print("%s, typical corner (1.20 V, 25 C)" % title)
+        print_domains("full load", full, "workload")
+        print_domains("standby", standby, standby_test)
+        print()
+        print("Logic cells go with the domain of the registers and SRAM ports they drive. Those")
+        print("that drive several domains are listed as several, those that reach no register")
+        print("(pad drivers, tie cells) as none. Clock tree cells, the branch gates included, go")
+        print("with the domain of their output clock.")
+        print("Always-on covers clk_core, clk_ref and the units %s." % ", ".join(
+            unit for unit in ALWAYS_ON_UNITS if unit != "top"))
+        print("The SRAM figures come from the kit's Liberty %s" % full["domains"]["libraries"][SRAM_CELL])
+        print("and are not in the standard-cell totals.")
+        receiver = [result["domains"]["macros"].get(RECEIVER_CELL, (0, 0.0))[1] for result in (full, standby)]
+        print("The receiver macro %s and its own supplies are in neither figure. The project's" % RECEIVER_CELL)
+        print("Liberty gives it a placeholder of %s mW at full load and %s mW in standby, which is"
+              % (milliwatts(receiver[0]), milliwatts(receiver[1])))
+        print("no estimate of the analog front end.")
+        print()
+        print("standby %s mW of full load %s mW: %.1f%% (limit %.0f%%)"
+              % (milliwatts(standby["stdcell"]), milliwatts(full["stdcell"]), 100 * ratio, 100 * STANDBY_LIMIT))
+        return
+
     units = sorted({unit for kind, unit in full["units"] if kind == "stdcell"},
                    key=lambda unit: (unit != "top", unit))
     always_on_units = [unit for unit in ALWAYS_ON_UNITS if not (netlist and unit == "top")]
@@ -844,7 +997,7 @@ def main():
         log("FAIL: full-load power is zero")
         return 1
     ratio = standby["stdcell"] / full["stdcell"]
-    print_summary(title, full, standby, ratio, options.netlist)
+    print_summary(title, full, standby, ratio, options.netlist, options.standby_test)
     if ratio > STANDBY_LIMIT:
         problems.append("standby is %.1f%% of full load, above %.0f%%" % (100 * ratio, 100 * STANDBY_LIMIT))
     for problem in problems:
