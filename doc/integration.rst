@@ -257,15 +257,12 @@ A 40 um halo around the macro carries a placement blockage, and TopMetal1 and To
 blocked over the macro and its halo to keep the core straps out. Metal1 to Metal5 are blocked
 over the macro body, and no core signal crosses it. The macro is powered only from AVDD and
 AVSS, which have their own analog pads (13 to 16) and two ports each on the macro's west edge.
-They are connected by straps below TopMetal1 that cross the core ring and are never tied to the
-core grid. These straps are not drawn yet. Each lane pin presents 45 fF, and the views give no
-termination or input range for the lanes.
+They are connected by straps on Metal3 to Metal5 that pass under the core ring west of the macro
+and are never tied to the core grid (``flow/analog_supply.tcl``). Each lane pin presents 45 fF,
+and the views give no termination or input range for the lanes.
 
 Sign-off status
 ---------------
 
-The chip is not signed off. It has been taken through placement, where both modes meet the
-120 MHz core clock with +0.339 ns of setup slack at the slow corner and ideal clocks, and hold is
-still to be repaired after the clock tree. The measured figures against the targets are in the
-status table of the README. Each open item, among them clock tree, routing, parasitics, IR drop,
-DRC, LVS and the AVDD and AVSS straps, is listed with its figure in ``signoff/pending``.
+The sign-off state, the run of record and every open item with its figure are given in the
+status table of the README and in ``signoff/pending``.

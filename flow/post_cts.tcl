@@ -133,29 +133,40 @@ set_false_path -hold -to [get_ports {col*_data* col_load}]
 
 # forwarded-clock taps
 # The tree builder delays every register of a column branch to the core
-# tree's latency, about 1 ns behind the port clock's tree that holds the
-# port's data and load flops. The toggle flop that drives the forwarded clock
-# and its release flop are port registers too, so they get a buffer of their
-# own, fed from the branch at the point whose arrival matches the port's data
-# flops. In shift every port register is on clk_scan, and this keeps them
-# together.
+# tree's latency, over 1 ns late. The toggle flop that drives the forwarded
+# clock and its release flop are port registers, which sign-off holds to the
+# clock's mean arrival, because the port budgets count from that mean. They
+# get a buffer of their own beside the branch cell whose output arrival comes
+# nearest that mean without passing it, walking up from the flop towards the
+# branch gate. The toggle flop switches on the falling clock edge, so the
+# tap is chosen by that edge's arrival.
 set buffer_delay 0.35
+set fall_edge [expr { [get_property [get_clocks clk_core] period] / 2.0 }]
+set sum 0.0
+set clock_pins [all_registers -clock_pins -rise_clock [get_clocks {clk_core clk_port}]]
+foreach pin $clock_pins {
+  set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+}
+set mean_arrival [expr { $sum / [llength $clock_pins] }]
+
+# In shift the clock enters through the ref_clk pad, whose falling edge comes
+# about 0.7 ns later than its rising edge at slow, while the receiver's clock
+# output is symmetric. The toggle flops are port registers in shift only, so
+# that lag comes off their target.
+set ref_pin [get_pins u_clk_rst.u_root_mux.u_mux/A1]
+set ref_lag [expr { [get_property $ref_pin arrival_max_fall] - [get_property [get_clocks clk_ref] period] / 2.0
+                    - [get_property $ref_pin arrival_max_rise] }]
+set target [expr { $mean_arrival - $buffer_delay - $ref_lag }]
 for { set port 0 } { $port < 4 } { incr port } {
   set toggle [get_cells "u_col$port.u_fwd.clk_out\$*"]
   set release [get_cells "u_col$port.u_fwd.release_q\$*"]
-  set data_pins [get_pins "u_col$port.data\[*\]\$*/CLK"]
-  set sum 0.0
-  foreach pin $data_pins {
-    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
-  }
-  set target [expr { $sum / [llength $data_pins] - $buffer_delay }]
 
   set inverter [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $toggle]/CLK]] -filter "direction == output"]]
   set net [get_nets -of_objects [get_pins [get_full_name $inverter]/A]]
   set tap ""
   while { $tap eq "" } {
     set driver [get_pins -of_objects $net -filter "direction == output"]
-    set arrival [get_property $driver arrival_max_rise]
+    set arrival [expr { [get_property $driver arrival_max_fall] - $fall_edge }]
     set cell [get_cells -of_objects $driver]
     if { $arrival <= $target || ![string match sg13g2_buf_* [get_property $cell ref_name]] } {
       set tap $net
@@ -175,9 +186,9 @@ for { set port 0 } { $port < 4 } { incr port } {
     $iterm disconnect
     $iterm connect $clock_net
   }
-  $buffer setLocation {*}[[$block findInst [get_full_name $toggle]] getLocation]
+  $buffer setLocation {*}[[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation]
   $buffer setPlacementStatus PLACED
-  puts "forwarded clock $port tapped at [get_full_name $tap] ([format %.3f $arrival] ns against a port mean of [format %.3f [expr { $target + $buffer_delay }]] ns)"
+  puts "forwarded clock $port tapped at [get_full_name $tap] ([format %.3f $arrival] ns against a mean arrival of [format %.3f $mean_arrival] ns and a lag of [format %.3f $ref_lag] ns in shift)"
 }
 estimate_parasitics -placement
 
