@@ -22,7 +22,16 @@ IO_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
 PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 PLATFORM_GDS_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/gds
 export LOAD_ADDITIONAL_FILES = 0
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(VIEWS_DIR)/rx_afe.lef \
+# The SRAM view gives each input's gate area on Metal3 only, so the flow's
+# antenna check leaves out the Metal2 wiring that the kit's deck counts. The
+# flow reads a copy in which the gate area holds on every layer.
+SRAM_LEF = $(WORK_HOME)/objects/$(SRAM)_antenna.lef
+# It is rewritten only when it changes, because the flow's stages depend on
+# its date.
+$(shell mkdir -p $(WORK_HOME)/objects && \
+  sed 's/\(ANTENNAGATEAREA [0-9.]*\) LAYER [A-Za-z0-9]* ;/\1 ;/' $(SRAM_DIR)/lef/$(SRAM).lef > $(SRAM_LEF).new && \
+  { cmp -s $(SRAM_LEF).new $(SRAM_LEF) && rm $(SRAM_LEF).new || mv $(SRAM_LEF).new $(SRAM_LEF); })
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(VIEWS_DIR)/rx_afe.lef \
                          $(PLATFORM_LEF_DIR)/sg13g2_io.lef $(PLATFORM_LEF_DIR)/bondpad_70x70.lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds \
                         $(PLATFORM_GDS_DIR)/sg13g2_io.gds $(PLATFORM_GDS_DIR)/bondpad_70x70.gds

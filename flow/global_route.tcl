@@ -2,3 +2,47 @@
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# receiver macro inputs
+# The receiver's abstract carries no antenna figures, and the flow's check
+# takes a gate as protected by its driver wherever the router joins them. A
+# long net to the macro then left a scan input on the same net at a Metal2
+# ratio of 290 in the kit's deck, counted with a diode only from the layer
+# that joins it. Every cell input on such a signal net gets an antenna diode
+# beside it.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+set sinks {}
+foreach macro_pin [[$block findInst u_afe] getITerms] {
+  set net [$macro_pin getNet]
+  if { ![$macro_pin isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
+    continue
+  }
+  foreach sink [$net getITerms] {
+    if { ![$sink isInputSignal] || [$sink getInst] eq [$macro_pin getInst] } {
+      continue
+    }
+    lassign [$sink getAvgXY] found x y
+    set diode [odb::dbInst_create $block $diode_master antenna_afe_$diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend sinks $diode $x $y
+    incr diodes
+  }
+}
+global_connect
+detailed_placement
+
+# A diode that the legalizer moved far from its gate protects nothing, so it
+# is taken out again.
+set removed 0
+foreach {diode x y} $sinks {
+  lassign [$diode getLocation] diode_x diode_y
+  if { abs($diode_x - $x) + abs($diode_y - $y) > 20 * [$block getDbUnitsPerMicron] } {
+    odb::dbInst_destroy $diode
+    incr removed
+  }
+}
+puts "antenna diodes on the receiver's input nets: [expr { $diodes - $removed }] placed, $removed too far from their gate"
