@@ -118,8 +118,11 @@ and ``sg13g2_IOPadVss``, and IOVDD and IOVSS use ``sg13g2_IOPadIOVdd`` and
    "AVDD, AVSS", "13, 15 and 14, 16", 1.2 V, 1.08 to 1.32 V
 
 AVDD and AVSS have no connection to VDD or VSS on the die and must be supplied on their pads by
-the module. Supply currents at the pins are not measured yet. The plan estimates about 47 mW of
-core power at full load, and the receiver macro's typical Liberty gives 12.0 mW at 120 MHz.
+the module. The core draws 26.1 mW in its standard cells and 1.2 mW in the SRAMs at full load,
+and 4.1 mW in standby, at the typical corner from the testbench's activity on the routed netlist
+(``make power``), about 23 mA and 3.4 mA from VDD. The receiver macro's own supplies are in
+neither figure, and its typical Liberty gives a placeholder of 12.0 mW at 120 MHz. Pad and I/O
+supply currents are not measured.
 
 Power-up and reset
 ------------------
@@ -219,14 +222,14 @@ constraints nor simulated yet.
    "``lock``, ``fault``", "static, ``lock`` low", 8 ns bound from register to pin
 
 .. csv-table::
-   :header: chain, input, output, scan flops, first flop
+   :header: chain, input, output, scan flops, first flop, last flop
 
-   0, ``scan_in[0]``, ``col0_data[0]``, "1,446", ``u_cfg_regs.fault_core``
-   1, ``scan_in[1]``, ``col1_data[0]``, "1,446", ``u_col2.queue_q[157]``
-   2, ``scan_in[2]``, ``col2_data[0]``, "1,446", ``u_col0.u_fwd.clk_out``
+   0, ``scan_in[0]``, ``col0_data[0]``, "1,485", ``u_col1.u_fwd.clk_out``, ``u_col0.data[0]``
+   1, ``scan_in[1]``, ``col1_data[0]``, "1,485", ``u_col2.u_fwd.clk_out``, ``u_col1.data[0]``
+   2, ``scan_in[2]``, ``col2_data[0]``, "1,486", ``u_col0.u_fwd.clk_out``, ``u_col2.data[0]``
 
-Each chain holds about 1,450 flops. The counts above are those of the scan shift simulation on
-the placed database (*Scan shift and macro-interface timing*). The chains are stitched after
+The counts above are those of the scan shift simulation on the final database of the run
+*Clean-checkout run at c995acb*. The chains are stitched after
 global placement and their order changes with each placement, so test patterns must be taken
 from the final database. Every chain starts with a falling-edge toggle flop of a forwarded clock
 (chain 0 with two of them), so every ``scan_in`` is captured on the falling edge of ``ref_clk``.
@@ -260,6 +263,22 @@ AVSS, which have their own analog pads (13 to 16) and two ports each on the macr
 They are connected by straps on Metal3 to Metal5 that pass under the core ring west of the macro
 and are never tied to the core grid (``flow/analog_supply.tcl``). Each lane pin presents 45 fF,
 and the views give no termination or input range for the lanes.
+
+The macro interface is timed on the final database with its SPEF, 5% OCV and the macro's own
+Liberty (``make macro-timing``). The sample bus is launched by ``clk_out`` and captured in the
+CDRs, and the trim and lane-enable registers must reach the macro 2.9 ns before the next edge.
+The worst pin of each group in the run *Clean-checkout run at c995acb*:
+
+.. csv-table::
+   :header: pin group, setup slack at slow (ns), hold slack at slow (ns), hold slack at fast (ns)
+
+   "``sample`` lanes 0 to 3", 5.742 (``sample[8]``), 1.365 (``sample[22]``), 0.409 (``sample[22]``)
+   ``lane_en``, 1.253 (``lane_en[2]``), 2.457, 0.977 (``lane_en[1]``)
+   ``trim``, 2.306 (``trim[3]``), 2.259, 0.915 (``trim[4]``)
+
+The phase loop from a sample at the macro pin to the pick that uses it is 2 core cycles on every
+lane (``make phase-loop-final``), against the limit of 4. The registers at the macro's
+pins see the clock at most 2.16 ns after ``clk_out`` at slow.
 
 Sign-off status
 ---------------

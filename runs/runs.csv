@@ -52,3 +52,7 @@ eco_patches,signoff,shift,fast,5.219,0.000,0.006,0,,508968
 clean_checkout,signoff,func,slow,0.298,0.000,0.112,0,24711,508968
 clean_checkout,signoff,func,fast,3.116,0.000,0.006,0,24711,508968
 clean_checkout,signoff,shift,slow,1.254,0.000,0.112,0,24711,508968
+run_c995acb,signoff,func,slow,0.303,0.000,0.119,0,0,509679
+run_c995acb,signoff,func,fast,2.804,0.000,0.032,0,0,509679
+run_c995acb,signoff,shift,slow,1.254,0.000,0.119,0,0,509679
+run_c995acb,signoff,shift,fast,5.219,0.000,0.032,0,0,509679

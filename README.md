@@ -9,52 +9,57 @@ ports with forwarded 60 MHz clocks. The die is pad-limited at 3.1 mm square with
 
 ![routed chip](runs/rumba_rx_final.png)
 
-The picture shows the final database of the run *Sign-off from a clean checkout* (`make image`),
+The picture shows the final database of the run *Clean-checkout run at c995acb* (`make image`),
 with the receiver macro in the southwest corner and the eight SRAMs along the north and east pads.
 
 Status
 ------
 
-The chip is not signed off. The figures below are from the run *Sign-off from a clean checkout*:
-`make signoff` in a fresh clone, which ran the flow to GDS at commit 1c4f6e2 and the ECO stage,
-seal ring and fill, a full `signoff run` in the modes func and shift at the slow, typical and fast
-corners and the own checks at commit 60a765d. That run's ECO stage dropped the router's patch
-wires, so its database failed the minimum-area rules. The ECO stage of commit 76033f1 was run
-again on the same routed database, and the rows marked (ECO) are from a partial `signoff run` on
-that database, which is the database of record. RTL freeze is declared at commit 5f034ca. Slack is
-at sign-off, with extracted parasitics and 5% OCV.
+The chip is not signed off. The run of record is `make signoff` in a fresh clone of commit
+c995acb (runs/14_run_c995acb.rst): the flow to GDS, the ECO stage, seal ring and fill, a full
+`signoff run` in the modes func and shift at the slow, typical and fast corners, and the own
+checks on the final database. Its verdict is SIGNOFF FAIL: 24 checks passed, among them DRC,
+LVS, slack, electrical, antenna and mutants, and `clocks` failed on the port skew in shift. Slack
+is at sign-off, with extracted parasitics and 5% OCV.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock | 120 MHz, 250 ps setup and 50 ps hold uncertainty, slow corner | met in func and shift at every corner: worst +0.298 ns (func, slow) (ECO) | `signoff` slack |
-| hold | slow and fast corners | met in func and shift at every corner: worst +0.006 ns (fast) (ECO) | `signoff` slack |
-| column outputs | 7.5 ns output delay against the forwarded clock, 10 pF | met at every corner (ECO) | `signoff` slack |
-| macro sample bus and controls | 2.9 ns input and output delay | met, slow and fast | `make macro-timing` |
+| core clock | 120 MHz, 250 ps setup and 50 ps hold uncertainty, slow corner | met in func and shift at every corner: worst +0.303 ns (func, slow) | `signoff` slack |
+| hold | slow and fast corners | met in func and shift at every corner: worst +0.032 ns (fast) | `signoff` slack |
+| column outputs | 7.5 ns output delay against the forwarded clock, 10 pF | met at every corner | `signoff` slack |
+| macro sample bus and controls | 2.9 ns input and output delay | met: sample bus +5.74 ns setup and +0.41 ns hold, trim and lane enables +1.25 ns setup and +0.92 ns hold (worst of slow and fast) | `make macro-timing` |
 | phase loop | at most 4 cycles | 2 cycles on every lane, routed netlist | `make phase-loop-final` |
-| standby power | at most 18% of full load, clock tree included | 15.6% (4.079 of 26.219 mW, typical corner) | `make power POWER_STAGE=6_final` |
-| static IR drop | 3% per rail | not judged by `signoff` (see below); 0.29% on VDD and 0.36% on VSS (ECO) | `make ir` |
-| clock insertion | at most 3 ns at the slow corner (design review) | 1.20 to 3.49 ns on `clk_core`, 2.65 to 3.26 ns on `clk_port`: missed | `make clock-tree` |
-| port skew | port registers within 3% of the period of their mean arrival (1 ns for `clk_scan`) | 1.55 ns for `clk_scan` in shift at slow: missed (ECO) | `signoff` clocks |
+| standby power | at most 18% of full load, clock tree included | 15.5% (4.050 of 26.111 mW, typical corner, routed netlist) | `make power POWER_STAGE=6_final` |
+| static IR drop | 3% per rail | not judged by `signoff` (see below); 0.36% on VDD and 0.31% on VSS | `make ir` |
+| clock insertion | at most 3 ns at the slow corner (design review) | 1.16 to 3.17 ns on `clk_core`, 2.59 to 3.23 ns on `clk_port`: missed; registers at the receiver macro's pins at most 2.16 ns | `make clock-tree` |
+| port skew | port registers within 3% of the period of the clock's mean arrival (1 ns for `clk_scan`) | 1.09 ns for `clk_scan` in shift at slow: missed; fixed at placement in 9427056 | `signoff` clocks |
 | line period | 2,667 core cycles at 45 kHz | 2,666 (workload, +100 ppm) | bench `test=workload` |
+| die outline | 3.1 mm square, at most 9,610,000 um2 | 3,100 x 3,100 um | `make check-floorplan`, `signoff` goals |
 | utilization | at most 53% at the start | 33.6% | `make check-floorplan` |
-| placed cells | about 31,000 planned | 22,469 (16,820 synthesized) at a 42 UI window; planned size corrected | *Rumba-RX implementation plan*, Units |
-| DRC and LVS | no violation | LVS passes 26 of 26 items. DRC failed on the full run's database with 24,710 minimum-area markers on Metal2 to Metal4 and one Metal2 spacing marker, from the dropped patch wires; not run on the database of record, where the router's rules pass (ECO) | `signoff` drc, lvs |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | `signoff` mutants |
+| placed cells | about 21,000 planned (corrected from 31,000), at most 42,000 | 22,504 (16,820 synthesized) | `signoff` size |
+| DRC and LVS | no violation | DRC 3 of 3 items, LVS 26 of 26 items pass | `signoff` drc, lvs |
+| antennas | kit's rules, and its deck with a diode counted only from the layer that joins it | kit's rules pass; the strict deck marks two gates at 222.1 and 289.9 (220 may stand): missed, fixed in 37b2460 and not yet run | `signoff` antenna, `make antenna-strict` |
+| mutants | 85% of 30, 70% of 20 in control | pass (30 of 30 and 20 of 20 with the tests of commit aa16793) | `signoff` mutants |
 | coverage | 90% of lines and branches | passes | `signoff` coverage |
 
-The full run's verdict is SIGNOFF FAIL: routing and DRC failed on the missing patch wires, clocks
-on the port skew, record on the moved figures, and antenna and electrical because both passed
-while `signoff/pending` still listed them. gatesim, power and ir stayed open. Every open item now
-stands in `signoff/pending` with its figure. Four of them are faults of the command, tried again with `signoff` 1.6d, and the
-project's own smallest check stands in for each:
+The run's other non-passing items are listed in `signoff/pending`. `record` failed on one of its
+15 figures (250 excepted endpoints against 260), and `runs/signoff.csv` has since been renewed
+from this run. Four items are faults of the command, tried again in this run with `signoff`
+1.6d, and the project's own smallest check stands in for each:
 
 - gatesim and power: the final netlist does not build in `signoff`, whose stand-in model of
-  the analog pad drives its pad pin from itself on the AVDD and AVSS nets. `make gatesim-final`
-  runs the testbench on the routed netlist with the kit's models (6 of 6 runs pass), and `make
-  power POWER_STAGE=6_final` measures standby and full-load power.
+  the analog pad drives its pad pin from itself on the AVDD and AVSS nets ("Wire inputs its own
+  output, creating circular logic"). `make gatesim-final` runs the testbench on the routed
+  netlist with the kit's models (6 of 6 runs pass), and `make power POWER_STAGE=6_final`
+  measures standby and full-load power.
 - ir: it needs the power check's figure. `make ir` is the own estimate.
 - routing top_layer: the 62 port terminals on the bond pads' TopMetal2 are counted as routing.
   `make check-layers` finds no signal or clock wire above Metal5.
+
+After this run, commit 9427056 aims the forwarded-clock taps at the clock's mean arrival and
+commit 37b2460 adds the antenna fixes. A clean-checkout run at 37b2460 was started and its
+results are not in this README. No release has been made, because the run of record is not
+signed off.
 
 Layout of the repository
 ------------------------
@@ -96,5 +101,6 @@ this machine a clean clone takes about 12 minutes.
 `make signoff` rebuilds the chip from a clean checkout: the flow to GDS, `make eco`, `make
 finish`, then `signoff run` and `make final-checks`, which runs the own checks on the final
 database (`reset-x-final`, `phase-loop-final`, `scan-shift`, `macro-timing`, `check-floorplan`,
-`check-layers`, `clock-tree`, `power`, `gatesim-final`) beside it. It takes about three and a half hours on
-8 cores, half of it in DRC. `make views` writes the chip's LEF and Liberty.
+`check-layers`, `clock-tree`, `power`, `ir`, `gatesim-final`, `antenna-strict`) beside it, and
+last `make handoff`, which collects the hand-off views into `build/handoff` (doc/integration.rst).
+It takes about three and a half hours on 8 cores, half of it in DRC.
