@@ -16,7 +16,7 @@ Status
 ------
 
 The chip is not signed off. The run of record is `make signoff` in a fresh clone of commit
-c995acb (runs/14_run_c995acb.rst): the flow to GDS, the ECO stage, seal ring and fill, a full
+c995acb (run record *Clean-checkout run at c995acb*): the flow to GDS, the ECO stage, seal ring and fill, a full
 `signoff run` in the modes func and shift at the slow, typical and fast corners, and the own
 checks on the final database. Its verdict is SIGNOFF FAIL: 24 checks passed, among them DRC,
 LVS, slack, electrical, antenna and mutants, and `clocks` failed on the port skew in shift. Slack
@@ -102,5 +102,5 @@ this machine a clean clone takes about 12 minutes.
 finish`, then `signoff run` and `make final-checks`, which runs the own checks on the final
 database (`reset-x-final`, `phase-loop-final`, `scan-shift`, `macro-timing`, `check-floorplan`,
 `check-layers`, `clock-tree`, `power`, `ir`, `gatesim-final`, `antenna-strict`) beside it, and
-last `make handoff`, which collects the hand-off views into `build/handoff` (doc/integration.rst).
+last `make handoff`, which collects the hand-off views into `build/handoff` (*Rumba-RX integration notes*, Hand-off views).
 It takes about three and a half hours on 8 cores, half of it in DRC.
