@@ -235,7 +235,10 @@ report_scenes "routed database as read"
 
 remove_fillers
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-source $project/flow/global_route.tcl
+# the flow's global-route adjustments, without its pre-route diode placement
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 
 set_dont_use $::env(ECO_DONT_USE)
