@@ -56,3 +56,5 @@ run_c995acb,signoff,func,slow,0.303,0.000,0.119,0,0,509679
 run_c995acb,signoff,func,fast,2.804,0.000,0.032,0,0,509679
 run_c995acb,signoff,shift,slow,1.254,0.000,0.119,0,0,509679
 run_c995acb,signoff,shift,fast,5.219,0.000,0.032,0,0,509679
+run_75284c6,signoff,func,slow,0.305,0.000,,0,0,511010
+run_75284c6,signoff,shift,fast,,,0.028,0,0,511010

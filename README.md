@@ -15,37 +15,40 @@ with the receiver macro in the southwest corner and the eight SRAMs along the no
 Status
 ------
 
-The chip is not signed off. The run of record is `make signoff` in a fresh clone of commit
-c995acb (run record *Clean-checkout run at c995acb*): the flow to GDS, the ECO stage, seal ring and fill, a full
-`signoff run` in the modes func and shift at the slow, typical and fast corners, and the own
-checks on the final database. Its verdict is SIGNOFF FAIL: 24 checks passed, among them DRC,
-LVS, slack, electrical, antenna and mutants, and `clocks` failed on the port skew in shift. Slack
-is at sign-off, with extracted parasitics and 5% OCV.
+The chip is not signed off. The latest clean-checkout run is `make signoff` in a fresh clone of
+commit 75284c6 (run record *Clean-checkout run at 75284c6*): the flow to GDS, the ECO stage, seal
+ring and fill, a full `signoff run` in the modes func and shift at the slow, typical and fast
+corners, the own checks on the final database, and `make handoff`. Its verdict is SIGNOFF FAIL:
+25 checks passed, among them DRC, LVS, slack, electrical, antenna, mutants and record, and
+`clocks` failed only on its pending row for port skew in shift, which that run passed (0.58 ns
+against 1.0 ns) and which has since been removed. A clean-checkout run of the commit without that
+row has not yet been made. Own checks `clock-tree` and `antenna-strict` fail (below). The table
+gives the run at 75284c6 where its record holds the figure, and the run at c995acb (run record
+*Clean-checkout run at c995acb*) elsewhere. Slack is at sign-off, with extracted parasitics and
+5% OCV.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock | 120 MHz, 250 ps setup and 50 ps hold uncertainty, slow corner | met in func and shift at every corner: worst +0.303 ns (func, slow) | `signoff` slack |
-| hold | slow and fast corners | met in func and shift at every corner: worst +0.032 ns (fast) | `signoff` slack |
+| core clock | 120 MHz, 250 ps setup and 50 ps hold uncertainty, slow corner | met in func and shift at every corner: worst +0.305 ns (func, slow; run at 75284c6) | `signoff` slack |
+| hold | slow and fast corners | met in func and shift at every corner: worst +0.028 ns (fast; run at 75284c6) | `signoff` slack |
 | column outputs | 7.5 ns output delay against the forwarded clock, 10 pF | met at every corner | `signoff` slack |
 | macro sample bus and controls | 2.9 ns input and output delay | met: sample bus +5.74 ns setup and +0.41 ns hold, trim and lane enables +1.25 ns setup and +0.92 ns hold (worst of slow and fast) | `make macro-timing` |
 | phase loop | at most 4 cycles | 2 cycles on every lane, routed netlist | `make phase-loop-final` |
 | standby power | at most 18% of full load, clock tree included | 15.5% (4.050 of 26.111 mW, typical corner, routed netlist) | `make power POWER_STAGE=6_final` |
 | static IR drop | 3% per rail | not judged by `signoff` (see below); 0.36% on VDD and 0.31% on VSS | `make ir` |
-| clock insertion | at most 3 ns at the slow corner (design review) | 1.16 to 3.17 ns on `clk_core`, 2.59 to 3.23 ns on `clk_port`: missed; registers at the receiver macro's pins at most 2.16 ns | `make clock-tree` |
-| port skew | port registers within 3% of the period of the clock's mean arrival (1 ns for `clk_scan`) | 1.09 ns for `clk_scan` in shift at slow: missed; fixed at placement in 9427056 | `signoff` clocks |
+| clock insertion | at most 3 ns at the slow corner (design review) | 1.19 to 3.28 ns on `clk_core` flops (SRAMs to 3.30), 2.59 to 3.25 ns on `clk_port` (run at 75284c6): missed; registers at the receiver macro's pins at most 2.18 ns | `make clock-tree` |
+| port skew | port registers within 3% of the period of the clock's mean arrival (1 ns for `clk_scan`) | met: 0.58 ns for `clk_scan` in shift at slow, 0.12 ns for `clk_port` in func (run at 75284c6) | `signoff` clocks |
 | line period | 2,667 core cycles at 45 kHz | 2,666 (workload, +100 ppm) | bench `test=workload` |
 | die outline | 3.1 mm square, at most 9,610,000 um2 | 3,100 x 3,100 um | `make check-floorplan`, `signoff` goals |
 | utilization | at most 53% at the start | 33.6% | `make check-floorplan` |
 | placed cells | about 21,000 planned (corrected from 31,000), at most 42,000 | 22,504 (16,820 synthesized) | `signoff` size |
 | DRC and LVS | no violation | DRC 3 of 3 items, LVS 26 of 26 items pass | `signoff` drc, lvs |
-| antennas | kit's rules, and its deck with a diode counted only from the layer that joins it | kit's rules pass; the strict deck marks two gates at 222.1 and 289.9 (220 may stand): missed, fixed in 37b2460 and not yet run | `signoff` antenna, `make antenna-strict` |
+| antennas | kit's rules, and its deck with a diode counted only from the layer that joins it | kit's rules pass; the strict deck marks one SRAM address input at 222.1 (220 may stand) in the run at 75284c6: missed | `signoff` antenna, `make antenna-strict` |
 | mutants | 85% of 30, 70% of 20 in control | pass (30 of 30 and 20 of 20 with the tests of commit aa16793) | `signoff` mutants |
 | coverage | 90% of lines and branches | passes | `signoff` coverage |
 
-The run's other non-passing items are listed in `signoff/pending`. `record` failed on one of its
-15 figures (250 excepted endpoints against 260), and `runs/signoff.csv` has since been renewed
-from this run. Four items are faults of the command, tried again in this run with `signoff`
-1.6d, and the project's own smallest check stands in for each:
+The other non-passing items are listed in `signoff/pending`. Four items are faults of the command, tried again in the runs at c995acb and 75284c6 with
+`signoff` 1.6d, and the project's own smallest check stands in for each:
 
 - gatesim and power: the final netlist does not build in `signoff`, whose stand-in model of
   the analog pad drives its pad pin from itself on the AVDD and AVSS nets ("Wire inputs its own
@@ -56,10 +59,8 @@ from this run. Four items are faults of the command, tried again in this run wit
 - routing top_layer: the 62 port terminals on the bond pads' TopMetal2 are counted as routing.
   `make check-layers` finds no signal or clock wire above Metal5.
 
-After this run, commit 9427056 aims the forwarded-clock taps at the clock's mean arrival and
-commit 37b2460 adds the antenna fixes. A clean-checkout run at 37b2460 was started and its
-results are not in this README. No release has been made, because the run of record is not
-signed off.
+The run at 37b2460 stopped in the ECO stage (run record *Clean-checkout run at 37b2460*), fixed
+in 75284c6. No release has been made, because no run of record is signed off.
 
 Layout of the repository
 ------------------------
