@@ -28,7 +28,8 @@ Against 1.0912 ns in the run at c995acb, the falling-edge taps of 9427056 bring 
 0.58 ns, inside the 0.8 ns aimed at. The farthest port register is now a data flop, no longer a
 forwarded-clock toggle flop. The row was removed from ``signoff/pending`` after this run; the
 verdict of a run with the same flow inputs is then SIGNOFF OPEN on the four ``tool:`` rows, which
-a clean-checkout run of that commit has still to show.
+a clean-checkout run of that commit has still to show. ``signoff run --only clocks`` at that
+commit on this run's final database gave ``PASS  clocks  10 of 10 items passed``.
 
 DRC passed (3 of 3, 2812 s), LVS 26 of 26, slack 36 of 36 (worst setup +0.305 ns, worst hold
 +0.028 ns), electrical 19 of 19, antenna 1 of 1, mutants 2 of 2, record 15 of 15. gatesim,
