@@ -32,6 +32,46 @@ foreach macro_pin [[$block findInst u_afe] getITerms] {
     incr diodes
   }
 }
+
+# SRAM inputs
+# The kit's deck counts an SRAM input's own Metal2 inside the macro (13.1 um2
+# on A_ADDR[3] against a gate of 0.20 um2) together with the routed wire. The
+# flow's check takes the gate as protected by the driver's diffusion, so it
+# repairs nothing there, and one address input came out at a Metal2 ratio of
+# 222 in the deck that counts a diode only from the layer that joins it. Each
+# SRAM input that logic drives gets an antenna diode beside its pin; inputs
+# tied to a constant are left out.
+set sram_diodes 0
+foreach inst [$block getInsts] {
+  if { ![string match "RM_IHPSG13_*" [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach macro_pin [$inst getITerms] {
+    set net [$macro_pin getNet]
+    if { ![$macro_pin isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver [[$term getInst] getMaster]
+      }
+    }
+    if { $driver eq "" || [string match "*tie*" [$driver getName]] } {
+      continue
+    }
+    lassign [$macro_pin getAvgXY] found x y
+    set diode [odb::dbInst_create $block $diode_master antenna_sram_$sram_diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend sinks $diode $x $y
+    incr diodes
+    incr sram_diodes
+  }
+}
+puts "antenna diodes beside driven SRAM inputs: $sram_diodes"
+
 global_connect
 detailed_placement
 
@@ -45,4 +85,4 @@ foreach {diode x y} $sinks {
     incr removed
   }
 }
-puts "antenna diodes on the receiver's input nets: [expr { $diodes - $removed }] placed, $removed too far from their gate"
+puts "antenna diodes: [expr { $diodes - $removed }] placed, $removed too far from their gate"
