@@ -139,7 +139,8 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build/gatefinal"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--timeout", type=int, default=900, help="seconds for each run")
+    # the standby and reset tests simulate up to 1 ms, about 2,500 s at gate level
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
     args = parser.parse_args()
 
     work = Path(args.work).absolute()
