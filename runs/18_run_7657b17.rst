@@ -56,5 +56,9 @@ failed at slow as before.
 Sign-off
 --------
 
-Every check up to LVS (26 of 26) passed or stayed open on the four ``tool:`` rows as in the run at
-723ac9a.
+The verdict line::
+
+    SIGNOFF OPEN rumba_rx (not signed off): 26 passed; open: gatesim, routing, power, ir; not applicable: frozen, rebuilt, levels, faults
+
+DRC passed 3 of 3 (6217 s, with the machine shared), LVS 26 of 26 and record 15 of 15, so the
+416 diodes cost nothing at sign-off. Setup at slow and hold at fast are in the table above.
