@@ -27,8 +27,10 @@ Result
    :header: figure, run at 723ac9a, run at 7657b17
 
    strict deck, "222.1, ``u_col0.u_bank1.u_mem`` ``A_ADDR[3]``", "222.7, ``u_col0.u_bank0.u_mem`` ``A_ADDR[3]``"
-   hold at fast (shift), +0.028 ns, +0.013 ns
-   setup at slow (shift), +1.254 ns, +1.254 ns
+   worst setup (func at slow), +0.305 ns, +0.612 ns
+   worst hold (shift at fast), +0.028 ns, +0.013 ns
+   placed cells, "22,599", "22,957"
+   port skew in shift at slow, 0.578 ns, 0.594 ns
    ``clk_core`` insertion at slow, 3.276 ns, 3.356 ns
    standby ratio, 15.5%, 15.5%
 
@@ -61,4 +63,4 @@ The verdict line::
     SIGNOFF OPEN rumba_rx (not signed off): 26 passed; open: gatesim, routing, power, ir; not applicable: frozen, rebuilt, levels, faults
 
 DRC passed 3 of 3 (6217 s, with the machine shared), LVS 26 of 26 and record 15 of 15, so the
-416 diodes cost nothing at sign-off. Setup at slow and hold at fast are in the table above.
+416 diodes cost nothing at sign-off.
