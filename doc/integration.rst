@@ -118,7 +118,7 @@ and ``sg13g2_IOPadVss``, and IOVDD and IOVSS use ``sg13g2_IOPadIOVdd`` and
    "AVDD, AVSS", "13, 15 and 14, 16", 1.2 V, 1.08 to 1.32 V
 
 AVDD and AVSS have no connection to VDD or VSS on the die and must be supplied on their pads by
-the module. The core draws 26.1 mW in its standard cells and 1.2 mW in the SRAMs at full load,
+the module. The core draws 26.2 mW in its standard cells and 1.2 mW in the SRAMs at full load,
 and 4.1 mW in standby, at the typical corner from the testbench's activity on the routed netlist
 (``make power``), about 23 mA and 3.4 mA from VDD. The receiver macro's own supplies are in
 neither figure, and its typical Liberty gives a placeholder of 12.0 mW at 120 MHz. Pad and I/O
@@ -171,7 +171,7 @@ leave through identical ``sg13g2_IOPadOut30mA`` pads, and their pad delays large
    output delay against ``clk_col<k>``, "7.5 ns maximum, 0 ns minimum"
    board load, "10 pF on each column pin, ``col<k>_clk`` and ``col_load`` included"
    margin by design, "5.0 ns setup, 4.17 ns hold, less about 0.5 ns of OCV each (estimate)"
-   sign-off slack after routing and the ECO stage, "+2.33 ns setup (``col0_data[0]``, slow), +3.38 ns hold (``col_load``, slow), +3.55 ns hold (fast)"
+   sign-off slack after routing and the ECO stage, "+2.68 ns setup (``col2_data[0]``, slow), +3.75 ns hold (``col_load``, slow), +3.78 ns hold (fast)"
 
 ``col_load`` is shared by the four column drivers, and its 10 pF must cover all four inputs and
 the trace. It is timed against each of the four forwarded clocks with the same budget. The edge
@@ -229,7 +229,7 @@ constraints nor simulated yet.
    2, ``scan_in[2]``, ``col2_data[0]``, "1,486", ``u_col0.u_fwd.clk_out``, ``u_col2.data[0]``
 
 The counts above are those of the scan shift simulation on the final database of the run
-*Clean-checkout run at c995acb*. The chains are stitched after
+*Clean-checkout run at 93aa798*. The chains are stitched after
 global placement and their order changes with each placement, so test patterns must be taken
 from the final database. Every chain starts with a falling-edge toggle flop of a forwarded clock
 (chain 0 with two of them), so every ``scan_in`` is captured on the falling edge of ``ref_clk``.
@@ -267,18 +267,18 @@ and the views give no termination or input range for the lanes.
 The macro interface is timed on the final database with its SPEF, 5% OCV and the macro's own
 Liberty (``make macro-timing``). The sample bus is launched by ``clk_out`` and captured in the
 CDRs, and the trim and lane-enable registers must reach the macro 2.9 ns before the next edge.
-The worst pin of each group in the run *Clean-checkout run at c995acb*:
+The worst pin of each group in the run *Clean-checkout run at 93aa798*:
 
 .. csv-table::
    :header: pin group, setup slack at slow (ns), hold slack at slow (ns), hold slack at fast (ns)
 
-   "``sample`` lanes 0 to 3", 5.742 (``sample[8]``), 1.365 (``sample[22]``), 0.409 (``sample[22]``)
-   ``lane_en``, 1.253 (``lane_en[2]``), 2.457, 0.977 (``lane_en[1]``)
-   ``trim``, 2.306 (``trim[3]``), 2.259, 0.915 (``trim[4]``)
+   "``sample`` lanes 0 to 3", 5.783 (``sample[8]``), 1.321 (``sample[22]``), 0.373 (``sample[22]``)
+   ``lane_en``, 1.139 (``lane_en[2]``), 2.552 (``lane_en[1]``), 1.031 (``lane_en[1]``)
+   ``trim``, 2.295 (``trim[3]``), 2.323 (``trim[8]``), 0.959 (``trim[10]``)
 
 The phase loop from a sample at the macro pin to the pick that uses it is 2 core cycles on every
 lane (``make phase-loop-final``), against the limit of 4. The registers at the macro's
-pins see the clock at most 2.16 ns after ``clk_out`` at slow.
+pins see the clock at most 2.21 ns after ``clk_out`` at slow.
 
 Sign-off status
 ---------------

@@ -58,3 +58,9 @@ run_c995acb,signoff,shift,slow,1.254,0.000,0.119,0,0,509679
 run_c995acb,signoff,shift,fast,5.219,0.000,0.032,0,0,509679
 run_75284c6,signoff,func,slow,0.305,0.000,,0,0,511010
 run_75284c6,signoff,shift,fast,,,0.028,0,0,511010
+run_723ac9a,signoff,func,slow,0.305,0.000,,0,0,511006
+run_723ac9a,signoff,shift,fast,,,0.028,0,0,511006
+run_7657b17,signoff,func,slow,0.612,0.000,,0,0,512677
+run_7657b17,signoff,shift,fast,,,0.013,0,0,512677
+run_93aa798,signoff,func,slow,0.612,0.000,,0,,512677
+run_93aa798,signoff,shift,fast,,,0.013,0,,512677
