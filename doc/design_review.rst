@@ -81,7 +81,7 @@ run or check that covers it.
      - low
      - The trim and lane-enable outputs have 8.333 - 2.9 - 0.25 = 5.18 ns. A tree of about 3.3 ns at slow leaves about 1 ns for clock to output and wire.
      - The registers sit at the macro's east edge, and clock insertion is held to 3 ns at slow.
-     - ``make macro-timing``, the macro-interface row of ``make clock-tree``. Still open for the whole tree, whose far column registers reach 3.36 ns and SRAMs 3.37 ns in the run at 93aa798, while the macro-interface registers stay within 2.21 ns (``signoff/pending``, ``clock_tree``)
+     - ``make macro-timing``, the macro-interface row of ``make clock-tree``. Still open for the whole tree, whose far column registers reach 3.36 ns and SRAMs 3.37 ns in the run of record at 71e2453, while the macro-interface registers stay within 2.21 ns (``signoff/pending``, ``clock_tree``)
    * - DR-14
      - low
      - A tie cell for each tied SRAM pin adds about 2,000 cells, and the placed count may pass 31,000 even at the smallest window.

@@ -229,7 +229,7 @@ constraints nor simulated yet.
    2, ``scan_in[2]``, ``col2_data[0]``, "1,486", ``u_col0.u_fwd.clk_out``, ``u_col2.data[0]``
 
 The counts above are those of the scan shift simulation on the final database of the run
-*Clean-checkout run at 93aa798*. The chains are stitched after
+*Run of record at 71e2453*. The chains are stitched after
 global placement and their order changes with each placement, so test patterns must be taken
 from the final database. Every chain starts with a falling-edge toggle flop of a forwarded clock
 (chain 0 with two of them), so every ``scan_in`` is captured on the falling edge of ``ref_clk``.
@@ -267,7 +267,7 @@ and the views give no termination or input range for the lanes.
 The macro interface is timed on the final database with its SPEF, 5% OCV and the macro's own
 Liberty (``make macro-timing``). The sample bus is launched by ``clk_out`` and captured in the
 CDRs, and the trim and lane-enable registers must reach the macro 2.9 ns before the next edge.
-The worst pin of each group in the run *Clean-checkout run at 93aa798*:
+The worst pin of each group in the run *Run of record at 71e2453*:
 
 .. csv-table::
    :header: pin group, setup slack at slow (ns), hold slack at slow (ns), hold slack at fast (ns)

@@ -100,7 +100,7 @@ The whole range of the window moves the count by only about 1,000 cells. The win
 set to 42 UI, the largest value whose standby power stays within its limit (48 UI misses it by
 0.05 points). At 42 UI synthesis gives 16,892 cells and placement 19,026, so the planned size is
 corrected to about 21,000 placed cells once the clock tree and hold repair are added (estimate).
-The routed chip of the run *Clean-checkout run at 93aa798* holds 22,957 cells.
+The routed chip of the run *Run of record at 71e2453* holds 22,957 cells.
 The figures are in the run records Standby and full-load power of the first netlist and Column
 outputs at their pads.
 
@@ -229,7 +229,7 @@ The core utilization, macros included, follows from the areas::
 
 This is within the 53% allowed at the start. The average cell area is an estimate, assuming about a
 fifth of the cells are scan flops of 63 to 69 um² and most of the rest 7 to 15 um². The routed
-chip of the run *Clean-checkout run at 93aa798* has 0.51 mm² of standard cells and a utilization
+chip of the run *Run of record at 71e2453* has 0.51 mm² of standard cells and a utilization
 of 33.6%.
 
 The receiver macro is placed in R0 at the core's south-west corner, at least 60 um in from the west
@@ -297,8 +297,8 @@ the east pairs fed from the west. Below the straps, the 5 um rings between suppl
 3 mV, the Metal1 rails about 0.1 mV between straps at 20 mA/mm² of dense logic, and the Metal5
 straps less than 0.1 mV (all estimates). The measured full load is lower than estimated, 26.2 mW
 in the standard cells and 1.2 mW in the SRAMs at the typical corner, and the static drop on the
-routed chip is 4.3 mV (0.36%) on VDD and 3.7 mV (0.31%) on VSS (``make ir``, run *Clean-checkout
-run at 93aa798*).
+routed chip is 4.3 mV (0.36%) on VDD and 3.7 mV (0.31%) on VSS (``make ir``, run *Run of record
+at 71e2453*).
 
 Timing budgets
 --------------
@@ -341,7 +341,7 @@ enable gate ``sg13g2_slgcp_1`` (about 0.33 ns each) and five to six buffer level
 about 1.2 ns of margin remains (estimate). On the routed chip these registers see the clock at most
 2.21 ns after ``clk_out``, and the lane enables keep 1.14 ns of setup slack at slow. The whole tree
 reaches 3.37 ns on ``clk_core`` and 3.31 ns on ``clk_port``, because the far column registers lie
-3.8 mm from the macro's clock pin (run *Clean-checkout run at 93aa798*).
+3.8 mm from the macro's clock pin (run *Run of record at 71e2453*).
 
 The sample bus arrives 2.9 ns after ``clk_out`` at slow and 1.2 ns at fast, while the capture flops
 see the clock only after the tree's insertion. Hold is therefore short by a few tenths of a

@@ -5,7 +5,8 @@ Clean-checkout run at 93aa798
 changed during the run: the flow to GDS, the ECO stage, seal ring and fill, then ``signoff run``
 and the own checks side by side, and ``make handoff``. Its flow inputs are those of 7657b17 (the
 diodes beside the SRAM inputs), and the gate-level runs on the routed netlist have 3,600 s each.
-It is to be the run of record of release 1.0 once its DRC has passed. It took more than 150 minutes, and its first 45 minutes shared the
+It was to be the run of record of release 1.0, but it was stopped before its DRC ended, and the
+run at 71e2453, with the same flow inputs, took its place (*Run of record at 71e2453*). It took more than 150 minutes, and its first 45 minutes shared the
 machine with the sign-off of the run at 7657b17.
 
 The flow repeats exactly: the final netlist is the same file as in the run at 7657b17 (at 6
@@ -16,7 +17,7 @@ Sign-off
 
 The verdict line::
 
-    (no verdict yet: DRC was still running when this record was written)
+    (none: the run was stopped while DRC was still running)
 
 Every check except DRC, goals and record had finished. Passed: lock, design, size, structure,
 equiv, placement, bench, antenna, crossings, coverage, parasitics, electrical, slack (36 of 36),
@@ -99,4 +100,4 @@ The receiver macro's own supplies are in neither figure.
 Hand-off
 --------
 
-``make handoff`` runs after the sign-off and had not run when this record was written.
+``make handoff`` runs after the sign-off and did not run, since the run was stopped first.

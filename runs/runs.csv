@@ -64,3 +64,5 @@ run_7657b17,signoff,func,slow,0.612,0.000,,0,0,512677
 run_7657b17,signoff,shift,fast,,,0.013,0,0,512677
 run_93aa798,signoff,func,slow,0.612,0.000,,0,,512677
 run_93aa798,signoff,shift,fast,,,0.013,0,,512677
+run_71e2453,signoff,func,slow,0.612,0.000,,0,0,512677
+run_71e2453,signoff,shift,fast,,,0.013,0,0,512677

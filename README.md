@@ -9,22 +9,26 @@ ports with forwarded 60 MHz clocks. The die is pad-limited at 3.1 mm square with
 
 ![routed chip](runs/rumba_rx_final.png)
 
-The picture shows the final database of the run *Clean-checkout run at 93aa798*
+The picture shows the final database of the run *Run of record at 71e2453*
 (`make image`), with the receiver macro in the southwest corner and the eight SRAMs along the
 north and east pads.
 
 Status
 ------
 
-The chip is not signed off. The latest run is `make signoff` in a fresh clone of commit
-93aa798 (run record *Clean-checkout run at 93aa798*): the flow to GDS, the ECO stage, seal ring
-and fill, a full `signoff run` in the modes func and shift at the slow, typical and fast corners,
-the own checks on the final database, and `make handoff`. Its DRC had not finished when
-this README was written, and every other check of the command passed or stayed open on a `tool:` row. The four open checks are faults of the command,
-listed below with the own check that stands in for each. Two own checks miss their targets after
-at least three attempts each and stand in `signoff/pending` with their best figure and cause:
-clock insertion and the strict antenna deck. Every figure below is from that run. Slack is at
-sign-off, with extracted parasitics and 5% OCV.
+The chip is not signed off: the verdict of the run of record is SIGNOFF OPEN, on four checks
+whose faults lie in the command. The run of record is `make signoff` in a fresh clone of commit
+71e2453 (run record *Run of record at 71e2453*): the flow to GDS, the ECO stage, seal ring and
+fill, a full `signoff run` in the modes func and shift at the slow, typical and fast corners, the
+own checks on the final database, and `make handoff`. Its verdict line:
+
+    SIGNOFF OPEN rumba_rx (not signed off): 26 passed; open: gatesim, routing, power, ir; not applicable: frozen, rebuilt, levels, faults
+
+DRC (3 of 3), LVS (26 of 26), slack (36 of 36), clocks and record pass. The four open checks
+are listed below with the own check that stands in for each. Two own checks miss their targets
+after at least three attempts each and stand in `signoff/pending` with their best figure and
+cause: clock insertion and the strict antenna deck. Every figure below is from that run. Slack is
+at sign-off, with extracted parasitics and 5% OCV.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -41,7 +45,7 @@ sign-off, with extracted parasitics and 5% OCV.
 | die outline | 3.1 mm square, at most 9,610,000 um2 | 3,100 x 3,100 um | `make check-floorplan`, `signoff` goals |
 | utilization | at most 53% at the start | 33.6% | `make check-floorplan` |
 | cells | about 21,000 placed (corrected from 31,000), at most 42,000 | 22,957 placed, 16,820 synthesized | `signoff` size |
-| DRC and LVS | no violation | LVS 26 of 26 items pass; DRC of this run not finished (3 of 3 in the run at 7657b17) | `signoff` drc, lvs |
+| DRC and LVS | no violation | pass: DRC 3 of 3 items (1,345 markers inside the kit's pads not counted, where a bond pad meets its I/O cell), LVS 26 of 26 | `signoff` drc, lvs |
 | antennas | kit's rules, and its deck with a diode counted only from the layer that joins it | kit's rules pass; the strict deck marks one SRAM address input at 222.7 (220 may stand): missed | `signoff` antenna, `make antenna-strict` |
 | gate-level simulation | testbench passes on the routed netlist | 6 of 6 runs pass (workload twice, resets, standby, port timing, registers) | `make gatesim-final` |
 | mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass (mutants 100%, lines 99.5%, branches 99.2%) | `signoff` mutants, coverage |
@@ -61,11 +65,22 @@ The command's faults, each tried again in the run of record with `signoff` 1.6d 
 Release 1.0
 -----------
 
-Release 1.0 waits for the DRC verdict of the run at 93aa798, and no tag has been made. Its
-flow inputs are those of commit 93aa798. The open rows are gatesim, power, ir and routing
-top_layer (faults of the command, with stand-in checks that pass), `clock_tree` (insertion up to
-3.37 ns against 3 ns at slow) and `antenna_strict` (one SRAM input at 222.7 against the 220 that
-may stand).
+Release 1.0 is the annotated tag `1.0`. Its commit holds the same RTL, constraints, flow,
+scripts and `signoff` configuration as commit 71e2453, the commit of the run of record; the
+commits between them change only `README.md`, `doc/`, `runs/` and `signoff/pending`.
+
+- Run of record: *Run of record at 71e2453*, `make signoff NUM_CORES=8 SIGNOFF_JOBS=6` in a
+  fresh clone, 193 minutes.
+- Verdict: SIGNOFF OPEN, 26 checks passed, open on gatesim, power, ir and routing top_layer,
+  each a fault of the command with a stand-in own check that passes.
+- Open rows in `signoff/pending`: those four `tool:` rows, `clock_tree` (insertion up to 3.37 ns
+  against 3 ns at slow, four attempts; the registers at the receiver macro's pins reach 2.21 ns)
+  and `antenna_strict` (one SRAM address input at 222.7 against the 220 that may stand, three
+  attempts).
+- Hand-off: `make handoff` writes GDS, netlist, LEF, Liberty at three corners, SPEF at three
+  corners and the SDC of both modes into `build/handoff`, with a manifest of sizes and SHA-256
+  sums; *Rumba-RX integration notes* describes them.
+- `runs/signoff.csv` holds the figures of the run of record.
 
 Layout of the repository
 ------------------------
@@ -109,5 +124,5 @@ finish`, then `signoff run` and `make final-checks`, which runs the own checks o
 database (`reset-x-final`, `phase-loop-final`, `scan-shift`, `macro-timing`, `check-floorplan`,
 `check-layers`, `clock-tree`, `power`, `ir`, `gatesim-final`, `antenna-strict`) beside it, and
 last `make handoff`, which collects the hand-off views into `build/handoff` (*Rumba-RX integration notes*, Hand-off views).
-It takes about 90 minutes on 8 cores with the machine to itself, about half of it in DRC, and
-about three and a half hours beside a second run.
+The run of record took 193 minutes on 8 cores with no other run on the machine, 101 of them in
+DRC, whose largest deck runs beside the own checks' gate-level runs.
