@@ -6,7 +6,7 @@ changed during the run: the flow to GDS, the ECO stage, seal ring and fill, then
 and the own checks side by side, and ``make handoff``. Its flow inputs are those of 7657b17 (the
 diodes beside the SRAM inputs), and the gate-level runs on the routed netlist have 3,600 s each.
 It was to be the run of record of release 1.0, but it was stopped before its DRC ended, and the
-run at 71e2453, with the same flow inputs, took its place (*Run of record at 71e2453*). It took more than 150 minutes, and its first 45 minutes shared the
+run at 71e2453, with the same flow inputs, took its place (*Run of record at 71e2453*). It had run for more than 150 minutes when it was stopped, and its first 45 minutes shared the
 machine with the sign-off of the run at 7657b17.
 
 The flow repeats exactly: the final netlist is the same file as in the run at 7657b17 (at 6
