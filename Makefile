@@ -135,6 +135,14 @@ check-floorplan:
 	openroad -exit -no_splash -python scripts/check_floorplan.py \
 	  --odb $(RESULTS)/$(STAGE).odb --config flow/config.mk --pads flow/pad_table.csv
 
+# table of every spare cell, from the database of a stage
+SPARE_TABLE ?= $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/spares.csv
+
+.PHONY: spares
+spares:
+	mkdir -p $(dir $(SPARE_TABLE))
+	openroad -exit -no_splash -python scripts/spare_table.py --odb $(RESULTS)/$(STAGE).odb --out $(SPARE_TABLE)
+
 # constraints, macros and supplies of the placed chip, one session a mode
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 CHECK_SDCS ?= constraints/func.sdc constraints/shift.sdc
@@ -245,7 +253,7 @@ ci-early: ci-place
 # layout then run side by side, and the target fails if any of them failed.
 FINAL = $(BUILD)/results/ihp-sg13g2/rumba_rx/$(ECO_VARIANT)
 FINAL_CHECKS = reset-x-final phase-loop-final scan-shift macro-timing check-floorplan \
-               check-layers clock-tree power ir gatesim-final antenna-strict
+               check-layers clock-tree power ir gatesim-final antenna-strict spares
 SIGNOFF_OUT ?= build/signoff/rumba_rx
 
 .PHONY: signoff final-checks

@@ -80,6 +80,15 @@ SPEF per corner. The corners differ only in the capacitance unit of the header (
 which is 1.12 pF at slow, 1 pF at typ and 0.88 pF at fast, and wire resistance is the same in
 all three.
 
+The chip GDS is written with zero timestamps, and every SPEF copy in the folder carries the fixed
+header line ``*DATE "0"``. The netlist, the LEF and the SPEF files of a rebuild from the same commit
+therefore equal the released ones byte for byte, and their checksums in the manifest can be compared
+directly. The Liberty files have also repeated so far, but a difference in them is judged by their
+arcs, with the forwarded clock arcs above left out. The GDS does not repeat byte for byte even so.
+Between the runs at 71e2453 and 93aa798, whose DEF files are the same, the chip GDS files differed
+in the order of their shapes. Two chip GDS files are compared instead by an XOR of every layer
+(``strmxor`` of KLayout), which must report no difference.
+
 The chip LEF and Liberty are made in ``build/views`` (``VIEWS_WORK``), which links
 ``6_final.odb``, ``6_final.sdc`` and ``6_final.spef`` from ``FINAL`` instead of writing beside
 them. The database and sign-off run of another build can therefore be collected without writing
@@ -279,6 +288,40 @@ The worst pin of each group in the run *Run of record at 71e2453*:
 The phase loop from a sample at the macro pin to the pick that uses it is 2 core cycles on every
 lane (``make phase-loop-final``), against the limit of 4. The registers at the macro's
 pins see the clock at most 2.21 ns after ``clk_out`` at slow.
+
+Engineering changes
+-------------------
+
+The base layers hold spare cells in groups over every logic region, as given in *Rumba-RX
+implementation plan*, section Spare cells. Each spare is named ``spare_<region>_<group>_<kind>``
+(for example ``spare_col2_3_nand1``), and ``make spares`` lists every one with its cell, location,
+group and nearest logic region in ``spares.csv`` among the flow's reports. The list is written from
+a database of the build and is not kept in the repository.
+
+Every layer up to Metal1 is base: the wells, Activ, GatPoly, the implants, Cont and Metal1, and
+the Activ and GatPoly fill with them. Every cell pin is on Metal1 and signals route on Metal2 to
+Metal5, so a metal-only change alters Via1 to Via4 and Metal2 to Metal5 and their fill. TopVia1,
+TopMetal1, TopVia2 and TopMetal2 carry the core grid and the pads and stay as released.
+
+A metal-only change is made on the released ``FINAL/6_final.odb`` in this order:
+
+1. The RTL change is made as a patch, synthesized, and its changed registers' fan-in cones are
+   mapped onto the spares of the nearest groups with ``spares.csv``.
+2. In an OpenROAD session on the released database, dont_touch is cleared on each spare that is
+   used and on its tie net, since the database refuses to reconnect a pin of a dont_touch cell
+   (ODB-0370).
+3. ``global_route -start_incremental`` is started, the spare pins are moved from their tie nets
+   to the logic nets, the old drivers are disconnected where the function changes, a spare flop
+   is clocked from the nearest leaf buffer of its clock and spliced into the nearest chain,
+   ``odb::dbWire_destroy`` is run on every net whose pins changed, and ``global_route
+   -end_incremental`` and ``detailed_route`` route them again.
+4. No cell is added, removed, moved or resized, and no filler is touched. The session fails if
+   any instance's master, location or orientation differs from the released database.
+5. The result is written as ``6_1_fill.odb`` with its SDC in a new flow variant, which ``make
+   do-6_report do-gds`` extracts and streams. ``make finish`` then draws fill again, and an XOR of
+   the base layers against the released GDS must be empty.
+6. The change has its own sign-off configuration with the same limits, a ``[frozen]`` table and
+   its own targets, and the scan shift simulation is given the new chain lengths.
 
 Sign-off status
 ---------------

@@ -392,6 +392,71 @@ Standby and full-load power are measured on the final netlist with the testbench
 (``test=standby`` and ``test=workload``). The measured figures and the always-on cell count are kept
 in the run records.
 
+Spare cells
+-----------
+
+The base layers carry a field of unused gates and flops, so that a functional fix found after
+release can be made in the metal and via layers alone. A likely fix in this design changes a
+condition in control logic, a counter or a register bit, or carries a signal a few hundred microns
+to a new load. Every spare group therefore holds the cells below, 28 cells in all with its ties.
+
+.. csv-table::
+   :header: cell, in a group, use
+
+   ``sg13g2_nand2_1``, 4, changed condition
+   ``sg13g2_nor2_1``, 4, changed condition
+   ``sg13g2_a21oi_1``, 2, "AND-OR-invert, a condition with a qualifier"
+   ``sg13g2_inv_1``, 4, polarity
+   ``sg13g2_mux2_1``, 2, "select, or a register's hold path"
+   ``sg13g2_xor2_1``, 2, "compare, or a counter bit"
+   ``sg13g2_buf_4``, 2, a wire across a region
+   ``sg13g2_sdfrbp_1``, 2, "counter or register bit, asynchronous reset and scan"
+   ``sg13g2_tielo``, 6, "shared ties, at most 8 inputs each"
+
+The 20 gates, two flops and two buffers of a group cover a typical fix of one to two dozen gates and
+a few flops from one group or two neighbouring ones. The spare flops are scan flops, because every
+functional register of the chip is. A fix that uses one connects its ``SCE`` to ``scan_en`` and
+splices it into the chain of the nearest chain flop on the same clock and edge (that flop's ``Q``
+to the spare's ``SCD``, and the spare's ``Q`` to the next flop's ``SCD``), so that chain grows by
+one flop and the scan shift simulation is given the new length.
+
+Groups are placed by logic region. A region is the set of registers named for its units, and
+every other cell belongs to the region with the most registers nearby. The count comes from two
+rules. First, a region gets one group for each 1,000 of its placed cells, and one at least, placed
+at the middles of equal parts of its cells. Second, further groups go to the register that is
+farthest from any group, until every register of the region lies within 280 um of a group's
+origin. A group is about 40 um wide, and the floorplan check holds every register within 300 um
+of a group's centre. The ports' output registers along the pad rows and the line writer's
+registers along the write buses need most of the second kind. With the placed counts of the run of
+record of release 1.0 this gives the following.
+
+.. csv-table::
+   :header: region, registers named, placed cells (1.0), by logic, for reach, groups
+
+   column port 0, "``u_col0``, ``u_pad_col0*``", "2,164", 2, 4, 6
+   column port 1, "``u_col1``, ``u_pad_col1*``", "1,928", 2, 4, 6
+   column port 2, "``u_col2``, ``u_pad_col2*``", "2,331", 2, 5, 7
+   column port 3, "``u_col3``, ``u_pad_col3*``", "2,400", 2, 7, 9
+   receiver, "``u_cdr*``, ``u_framer*``, ``u_deskew``", "9,780", 10, 0, 10
+   pixel path, "``u_pkt_dec``, ``u_line_wr``, ``u_line_ctl``", "1,945", 2, 9, 11
+   configuration, ``u_cfg_*``, 965, 1, 2, 3
+   clock and reset, ``u_clk_*``, 915, 1, 1, 2
+   total, , "22,428", 22, 32, 54
+
+The 54 groups hold 1,512 cells and 20,200 um2 (374 um2 a group), 3.9% of the cell area of
+release 1.0 and 0.35 points of core utilization. Their leakage at the typical corner is 4.7 nW a
+group, 0.25 uW in all, against 4.05 mW of standby standard-cell power, so the standby ratio moves
+by less than 0.01 points (1.1 uW at the slow corner).
+
+A spare is held as follows while it is unused. Every input, a flop's ``CLK``, ``D``, ``SCD``,
+``SCE`` and ``RESET_B`` included, is tied low by a tie cell of its own group. A flop is therefore
+held in reset with ``Q`` low, and because its clock pin is on a tie net it is no sink of the tree.
+Outputs are left open. No group is placed in the receiver macro's 40 um halo or in an SRAM's
+keep-out. The spare gates, their ties and the tie nets are set dont_touch when they are created,
+which keeps them through repair. The tree builder stops on a flop that is dont_touch (ODB-0370),
+so the spare flops are set dont_touch in the hook that runs after the tree, and until then they
+are kept because no timing path or clock reaches them.
+
 Sign-off
 --------
 

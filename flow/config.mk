@@ -72,7 +72,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/column_outputs.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/pad_nets.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_supply.tcl
 export SCAN_CHAINS = 3

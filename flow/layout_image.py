@@ -23,21 +23,25 @@ die_coords = [float(value) / units for value in
               re.search(r"DIEAREA\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
 die = db.DBox(*die_coords)
 components = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
-placements = re.findall(r"^\s*-\s+\S+\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)",
+placements = re.findall(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)",
                         components, re.MULTILINE)
 
 # instances by kind, standard cell area by tile
 columns = int(die.width() / TILE_UM) + 1
 rows = int(die.height() / TILE_UM) + 1
 cell_area = [[0.0] * columns for _ in range(rows)]
-boxes = {"afe": [], "sram": [], "pad": [], "bond": []}
-for master, x, y, orient in placements:
+boxes = {"afe": [], "sram": [], "pad": [], "bond": [], "spare": []}
+spare_groups = {}
+for name, master, x, y, orient in placements:
     width, height = sizes.get(master, (0.0, 0.0))
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     left = float(x) / units
     bottom = float(y) / units
     box = db.DBox(left, bottom, left + width, bottom + height)
+    if name.startswith("spare_"):
+        group = name.rsplit("_", 1)[0]
+        spare_groups[group] = spare_groups.get(group, box) + box
     if master in MACROS:
         boxes[MACROS[master]].append(box)
     elif master.startswith("bondpad"):
@@ -49,6 +53,9 @@ for master, x, y, orient in placements:
         row = int((box.center().y - die.bottom) / TILE_UM)
         cell_area[row][column] += box.area()
 
+# Spare groups are drawn 10 um larger than their cells so that each shows at
+# the picture's scale.
+boxes["spare"] = [box.enlarged(10.0, 10.0) for box in spare_groups.values()]
 print(" ".join(f"{kind} {len(found)}" for kind, found in boxes.items()),
       f"standard cells {sum(sum(row) for row in cell_area) / 1e6:.3f} mm2")
 
@@ -62,11 +69,11 @@ shades = ["#dce6f0", "#b3c7dd", "#8aa8ca", "#5f86b3", "#33609a"]
 layer_of = {}
 for index in range(len(levels)):
     layer_of[f"density{index}"] = picture.layer(10 + index, 0)
-for number, kind in enumerate(["die", "pad", "bond", "afe", "sram"], start=1):
+for number, kind in enumerate(["die", "pad", "bond", "afe", "sram", "spare"], start=1):
     layer_of[kind] = picture.layer(number, 0)
 
 cell.shapes(layer_of["die"]).insert(die)
-for kind in ("pad", "bond", "afe", "sram"):
+for kind in ("pad", "bond", "afe", "sram", "spare"):
     for box in boxes[kind]:
         cell.shapes(layer_of[kind]).insert(box)
 tile_area = TILE_UM * TILE_UM
@@ -109,6 +116,7 @@ add_layer("pad", "#c8b070", "#7a6530")
 add_layer("bond", "#e0d090", "#7a6530")
 add_layer("sram", "#9dc183", "#3d6b2a", width=2)
 add_layer("afe", "#e39a8a", "#9a3b28", width=2)
+add_layer("spare", "#f0a020", "#8a4a00")
 
 view.max_hier()
 view.zoom_box(die.enlarged(20.0, 20.0))

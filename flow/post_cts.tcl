@@ -1,3 +1,12 @@
+# spare flops
+# With the tree built, the spare flops are kept through repair like the spare
+# gates.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_*_flop* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 # always-on latency
 # The tree builder delays the ungated part of the core tree to match the gated
 # branches, which reach the SRAMs across the die. Those delay buffers toggle in

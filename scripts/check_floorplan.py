@@ -15,6 +15,12 @@ AFE_HALO_UM = 40.0
 CHANNEL_UM = (100.0, 140.0)
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_CHAINS = 3
+# spare cells: 54 groups, each of the mix below with 6 shared ties
+SPARE_GROUPS = 54
+SPARE_MIX = {"sg13g2_nand2_1": 4, "sg13g2_nor2_1": 4, "sg13g2_a21oi_1": 2, "sg13g2_inv_1": 4,
+             "sg13g2_mux2_1": 2, "sg13g2_xor2_1": 2, "sg13g2_buf_4": 2, "sg13g2_sdfrbp_1": 2,
+             "sg13g2_tielo": 6}
+SPARE_REACH_UM = 300.0
 
 failures = []
 
@@ -38,6 +44,11 @@ def distance(box, other):
     dx = max(other.xMin() - box.xMax(), box.xMin() - other.xMax(), 0)
     dy = max(other.yMin() - box.yMax(), box.yMin() - other.yMax(), 0)
     return max(dx, dy)
+
+
+def overlaps(box, other):
+    return (box.xMin() < other.xMax() and other.xMin() < box.xMax()
+            and box.yMin() < other.yMax() and other.yMin() < box.yMax())
 
 
 def side_of(box, die):
@@ -181,7 +192,10 @@ for side, entries in sorted(order.items()):
 check(not [failure for failure in failures if failure.startswith("pad ")], "every pad on its table side")
 
 # scan chains
-scan_flops = [inst for inst in insts if inst.getMaster().findMTerm("SCD") is not None]
+spares = [inst for inst in insts if inst.getName().startswith("spare_")]
+spare_names = {inst.getName() for inst in spares}
+scan_flops = [inst for inst in insts
+              if inst.getMaster().findMTerm("SCD") is not None and inst.getName() not in spare_names]
 plain_flops = [inst.getName() for inst in insts
                if inst.getMaster().findMTerm("SCD") is None and inst.getMaster().findMTerm("RESET_B") is not None
                and inst.getMaster().findMTerm("CLK") is not None]
@@ -241,6 +255,77 @@ for index in range(SCAN_CHAINS):
     if last is not None:
         check("stage1" not in last.getName(), f"scan chain {index} ends on {last.getName()}, not a synchronizer's first stage")
 check(len(visited) == len(scan_flops), f"chains hold {len(visited)} of {len(scan_flops)} scan flops")
+
+# spare cells
+counts = {}
+for inst in spares:
+    counts[inst.getMaster().getName()] = counts.get(inst.getMaster().getName(), 0) + 1
+expected = {name: count * SPARE_GROUPS for name, count in SPARE_MIX.items()}
+check(counts == expected, f"spare cells by master {dict(sorted(counts.items()))}, plan {dict(sorted(expected.items()))}")
+blocked_boxes = [blockage.getBBox() for blockage in block.getBlockages()]
+in_keep_out = [inst.getName() for inst in spares
+               if any(overlaps(inst.getBBox(), box) for box in blocked_boxes)]
+check(not in_keep_out, f"no spare in a halo or keep-out ({len(in_keep_out)} found: {in_keep_out[:3]})")
+unplaced = [inst.getName() for inst in spares if inst.getPlacementStatus() not in ("PLACED", "LOCKED", "FIRM")]
+check(not unplaced, f"every spare placed ({len(unplaced)} not: {unplaced[:3]})")
+
+
+def group_of(name):
+    return name.rsplit("_", 1)[0]
+
+
+untied = []
+loaded = []
+loose = []
+unmarked = []
+tree_built = block.findInst("clkbuf_root") is not None
+for inst in spares:
+    master = inst.getMaster()
+    if master.getName().startswith("sg13g2_tie"):
+        net = inst.findITerm("L_LO").getNet()
+        loads = [iterm for iterm in net.getITerms() if iterm.getInst() != inst] if net else []
+        if not loads or any(group_of(iterm.getInst().getName()) != group_of(inst.getName()) for iterm in loads):
+            loose.append(inst.getName())
+    for iterm in inst.getITerms():
+        if iterm.isInputSignal():
+            net = iterm.getNet()
+            drivers = [other.getInst() for other in net.getITerms() if other.isOutputSignal()] if net else []
+            if (len(drivers) != 1 or not drivers[0].getMaster().getName().startswith("sg13g2_tie")
+                    or group_of(drivers[0].getName()) != group_of(inst.getName())):
+                untied.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+        elif iterm.isOutputSignal() and not master.getName().startswith("sg13g2_tie"):
+            net = iterm.getNet()
+            if net is not None and (len(net.getITerms()) > 1 or len(net.getBTerms()) > 0):
+                loaded.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    if not inst.isDoNotTouch() and (master.findMTerm("CLK") is None or tree_built):
+        unmarked.append(inst.getName())
+check(not untied, f"every spare input tied to a tie cell of its group ({len(untied)} not: {untied[:3]})")
+check(not loaded, f"no spare output loaded ({len(loaded)} loaded: {loaded[:3]})")
+check(not loose, f"every spare tie serves its own group only ({len(loose)} not: {loose[:3]})")
+check(not unmarked, f"spares dont_touch, flops once the tree is built ({len(unmarked)} not: {unmarked[:3]})")
+spare_flops = [inst for inst in spares if inst.getMaster().findMTerm("CLK") is not None]
+clocked = [inst.getName() for inst in spare_flops
+           if inst.findITerm("CLK").getNet() is None or inst.findITerm("CLK").getNet().getSigType() == "CLOCK"
+           or f"{inst.getName()}/CLK" in untied]
+check(not clocked, f"no spare flop on a clock net ({len(clocked)} found: {clocked[:3]})")
+chained = [inst.getName() for inst in spare_flops if inst.getName() in visited]
+check(not chained, f"no spare flop in a scan chain ({len(chained)} found: {chained[:3]})")
+centres = {}
+for inst in spares:
+    x, y = inst.getLocation()
+    centres.setdefault(group_of(inst.getName()), []).append((x, y))
+centres = [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+           for points in centres.values()]
+far = 0.0
+for inst in insts:
+    master = inst.getMaster()
+    if (inst.getName() in spare_names or master.findMTerm("CLK") is None or master.findMTerm("GATE") is not None
+            or master.isBlock() or master.isPad()):
+        continue
+    x, y = inst.getLocation()
+    far = max(far, min(abs(x - cx) + abs(y - cy) for cx, cy in centres) / dbu)
+check(bool(centres) and far <= SPARE_REACH_UM,
+      f"every register within {SPARE_REACH_UM:.0f} um of a spare group's centre (farthest {far:.0f} um)")
 
 # routing layers
 settings = read_settings(arguments.config)

@@ -6,6 +6,9 @@ import shutil
 import sys
 
 MANIFEST = "manifest.tsv"
+# The extractor writes the time of its run into every SPEF. The hand-off copy
+# carries a fixed date instead, so that a rebuilt view equals the released one.
+SPEF_DATE = b'*DATE "0"\n'
 
 
 def sha256(path):
@@ -14,6 +17,18 @@ def sha256(path):
         for block in iter(lambda: stream.read(1 << 20), b""):
             digest.update(block)
     return digest.hexdigest()
+
+
+def copy_spef(source, target):
+    with open(source, "rb") as stream, open(target, "wb") as copy:
+        header = True
+        for line in stream:
+            if header and line.startswith(b"*DATE "):
+                line = SPEF_DATE
+                header = False
+            copy.write(line)
+        if header:
+            raise SystemExit("handoff: no *DATE line in " + source)
 
 
 def main():
@@ -56,7 +71,10 @@ def main():
     rows = []
     for name, source in views:
         target = os.path.join(staging, name)
-        shutil.copyfile(source, target)
+        if name.endswith(".spef"):
+            copy_spef(source, target)
+        else:
+            shutil.copyfile(source, target)
         rows.append((name, os.path.getsize(target), sha256(target)))
 
     with open(os.path.join(staging, MANIFEST), "w") as manifest:

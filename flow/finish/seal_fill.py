@@ -271,7 +271,9 @@ for name, number in DENSITY_LAYERS.items():
     print(f"{name:10} {100.0 * drawn_area / die_area:8.2f} {100.0 * fill_area / die_area:7.2f} "
           f"{100.0 * (drawn_area + fill_area) / die_area:8.2f} {count:12d}")
 
+# Zero timestamps let a rebuilt chip GDS equal the released one byte for byte.
 options = db.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(args.out, options)
 print(f"wrote {args.out} in {time.time() - started:.0f} s")
