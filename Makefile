@@ -266,6 +266,7 @@ signoff: gds
 	  wait $$checks || status=1; \
 	  tail -n 20 $(BUILD)/final_checks.log; \
 	  $(MAKE) handoff || status=1; \
+	  $(MAKE) worst-paths hold-buffers || status=1; \
 	  exit $$status
 
 final-checks:
@@ -276,6 +277,31 @@ final-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(FINAL_CHECKS)"
+
+# worst setup and hold path of each mode and corner, and the hold buffers of
+# the final database, on the sign-off run's parasitics
+PATHS_REPORTS = $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/paths
+HOLD_REPORTS = $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/hold
+spef_of = $(SIGNOFF_OUT)/parasitics/$(filter $(1)_%,$(SIGNOFF_CORNERS)).spef
+
+.PHONY: worst-paths hold-buffers
+worst-paths:
+	mkdir -p $(PATHS_REPORTS)
+	$(foreach mode,func shift,$(foreach corner,slow fast, \
+	  PATHS_MODE=$(mode) PATHS_CORNER=$(corner) PATHS_LIBS="$(LIBS_$(corner))" PATHS_ODB=$(FINAL)/6_final.odb \
+	  PATHS_SPEF=$(call spef_of,$(corner)) PATHS_SDC=constraints/$(mode).sdc \
+	  PATHS_REPORT=$(PATHS_REPORTS)/$(mode)_$(corner).rpt \
+	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/worst_paths.tcl > $(PATHS_REPORTS)/$(mode)_$(corner).log 2>&1 || exit 1;))
+	grep -h " slack " $(PATHS_REPORTS)/*.log
+
+hold-buffers:
+	mkdir -p $(HOLD_REPORTS)
+	$(foreach corner,fast slow, \
+	  HOLD_MODE=func HOLD_CORNER=$(corner) HOLD_LIBS="$(LIBS_$(corner))" HOLD_ODB=$(FINAL)/6_final.odb \
+	  HOLD_BASE=$(RESULTS)/6_final.odb HOLD_SPEF=$(call spef_of,$(corner)) HOLD_SDC=constraints/func.sdc \
+	  HOLD_REPORT=$(HOLD_REPORTS)/func_$(corner).rpt \
+	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/hold_buffers.tcl > $(HOLD_REPORTS)/func_$(corner).log 2>&1 || exit 1;)
+	sed -n '/^kind/,/^$$/p' $(HOLD_REPORTS)/func_fast.rpt
 
 # continuous integration
 .PHONY: check-cases power ci-signoff ci-early ci
