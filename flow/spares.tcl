@@ -177,10 +177,12 @@ foreach {region patterns groups} $regions {
     }
 
     # shared ties of the group
+    # A tie net must not share its tie's name, or a SPEF node such as
+    # net:12 reads as a pin of that instance (STA-1652).
     for { set first 0 } { $first < [llength $inputs] } { incr first $tie_fanout } {
       set tie_number [expr { $first / $tie_fanout }]
       set tie [odb::dbInst_create $block $tie_master "spare_${group}_tie$tie_number"]
-      set net [odb::dbNet_create $block "spare_${group}_tie$tie_number"]
+      set net [odb::dbNet_create $block "spare_${group}_tie${tie_number}_net"]
       [$tie findITerm L_LO] connect $net
       foreach iterm [lrange $inputs $first [expr { $first + $tie_fanout - 1 }]] {
         $iterm connect $net
