@@ -198,14 +198,16 @@ foreach {region patterns groups} $regions {
   }
 }
 
-# The spare gates and ties are kept through repair by dont_touch. The tree
-# builder stops on a flop that is dont_touch (ODB-0370), so the spare flops are
-# marked only once the tree is built.
+global_connect
+detailed_placement
+
+# The spare gates and ties are kept through repair by dont_touch. They are
+# marked after global_connect, which skips the pins of a dont_touch cell. The
+# tree builder stops on a flop that is dont_touch (ODB-0370), so the spare flops
+# are marked only once the tree is built.
 foreach inst $spares {
   if { [lsearch -exact $spare_flops $inst] < 0 } {
     $inst setDoNotTouch 1
   }
 }
-global_connect
-detailed_placement
 puts "spare cells placed: [llength $spares], flops among them: [llength $spare_flops]"

@@ -299,6 +299,10 @@ for inst in spares:
                 loaded.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
     if not inst.isDoNotTouch() and (master.findMTerm("CLK") is None or tree_built):
         unmarked.append(inst.getName())
+unpowered = [f"{inst.getName()}/{iterm.getMTerm().getName()}" for inst in spares for iterm in inst.getITerms()
+             if iterm.getSigType() in ("POWER", "GROUND")
+             and (iterm.getNet() is None or iterm.getNet().getSigType() != iterm.getSigType())]
+check(not unpowered, f"every spare supply pin on its supply net ({len(unpowered)} not: {unpowered[:3]})")
 check(not untied, f"every spare input tied to a tie cell of its group ({len(untied)} not: {untied[:3]})")
 check(not loaded, f"no spare output loaded ({len(loaded)} loaded: {loaded[:3]})")
 check(not loose, f"every spare tie serves its own group only ({len(loose)} not: {loose[:3]})")
