@@ -452,10 +452,11 @@ A spare is held as follows while it is unused. Every input, a flop's ``CLK``, ``
 ``SCE`` and ``RESET_B`` included, is tied low by a tie cell of its own group. A flop is therefore
 held in reset with ``Q`` low, and because its clock pin is on a tie net it is no sink of the tree.
 Outputs are left open. No group is placed in the receiver macro's 40 um halo or in an SRAM's
-keep-out. The spare gates, their ties and the tie nets are set dont_touch when they are created,
-which keeps them through repair. The tree builder stops on a flop that is dont_touch (ODB-0370),
-so the spare flops are set dont_touch in the hook that runs after the tree, and until then they
-are kept because no timing path or clock reaches them.
+keep-out. The spare gates, their ties and the tie nets are set dont_touch once they are joined to
+the supply, which keeps them through repair (global_connect skips a dont_touch cell's pins). The
+tree builder stops on a flop that is dont_touch (ODB-0370), so the spare flops are set dont_touch in
+the hook that runs after the tree, and until then they are kept because no timing path or clock
+reaches them.
 
 Sign-off
 --------
