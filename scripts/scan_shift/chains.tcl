@@ -54,9 +54,16 @@ proc pad_port { pad } {
 }
 
 # chains from scan_in
+# Spare flops stay out of the chains until a change puts one to use.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] findMTerm SCD] != "NULL" } {
+  if { [[$inst getMaster] findMTerm SCD] == "NULL" } {
+    continue
+  }
+  if { [string match spare_* [$inst getName]] } {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -114,7 +121,7 @@ for { set index 0 } { $index < $::env(SCAN_CHAINS) } { incr index } {
 }
 close $report
 
-puts "scan flops: $scan_flops, in chains: $chained"
+puts "scan flops: $scan_flops, in chains: $chained, spare flops outside them: $spare_flops"
 if { $failed > 0 || $chained != $scan_flops } {
   exit 1
 }
