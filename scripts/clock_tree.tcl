@@ -47,9 +47,10 @@ foreach clock [all_clocks] {
   }
 }
 set sinks {}
+# Spare flops have their clock pin tied off and are no sinks of the tree.
 foreach pin [all_registers -clock_pins] {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
-  if { [get_full_name $pin] in $sources } {
+  if { [get_full_name $pin] in $sources || [string match spare_* [get_full_name $pin]] } {
     continue
   } elseif { [string match RM_IHPSG13_* $cell] } {
     lappend sinks $pin SRAMs

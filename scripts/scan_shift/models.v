@@ -7,6 +7,15 @@ module sg13g2_sdfrbpq_1 (output reg Q, input CLK, input D, input RESET_B, input 
       Q <= SCE ? SCD : D;
 endmodule
 
+module sg13g2_sdfrbp_1 (output reg Q, output Q_N, input CLK, input D, input RESET_B, input SCD, input SCE);
+  assign Q_N = ~Q;
+  always @(posedge CLK or negedge RESET_B)
+    if (!RESET_B)
+      Q <= 1'b0;
+    else
+      Q <= SCE ? SCD : D;
+endmodule
+
 module sg13g2_sdfrbpq_2 (output reg Q, input CLK, input D, input RESET_B, input SCD, input SCE);
   always @(posedge CLK or negedge RESET_B)
     if (!RESET_B)
