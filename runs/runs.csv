@@ -66,3 +66,5 @@ run_93aa798,signoff,func,slow,0.612,0.000,,0,,512677
 run_93aa798,signoff,shift,fast,,,0.013,0,,512677
 run_71e2453,signoff,func,slow,0.612,0.000,,0,0,512677
 run_71e2453,signoff,shift,fast,,,0.013,0,0,512677
+run_5a0803f,signoff,func,slow,0.647,0.000,,0,0,532673
+run_5a0803f,signoff,shift,fast,,,0.002,0,0,532673

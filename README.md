@@ -9,44 +9,45 @@ ports with forwarded 60 MHz clocks. The die is pad-limited at 3.1 mm square with
 
 ![routed chip](runs/rumba_rx_final.png)
 
-The picture shows the final database of the run *Run of record at 71e2453*
-(`make image`), with the receiver macro in the southwest corner and the eight SRAMs along the
-north and east pads.
+The picture shows the final database of the run *Run at 5a0803f (spare cells)* (`make image`),
+with the receiver macro in the southwest corner, the eight SRAMs along the north and east pads
+and the 54 spare-cell groups in orange.
 
 Status
 ------
 
-The chip is not signed off: the verdict of the run of record is SIGNOFF OPEN, on four checks
-whose faults lie in the command. The run of record is `make signoff` in a fresh clone of commit
-71e2453 (run record *Run of record at 71e2453*): the flow to GDS, the ECO stage, seal ring and
-fill, a full `signoff run` in the modes func and shift at the slow, typical and fast corners, the
-own checks on the final database, and `make handoff`. Its verdict line:
+The chip is not signed off. Release 1.0 (tag `1.0`) is described below. Release 1.1 adds spare
+cells to the base layers and is not tagged yet. The latest full run, `make signoff` in a fresh
+clone of commit 5a0803f (run record *Run at 5a0803f (spare cells)*), gave:
 
-    SIGNOFF OPEN rumba_rx (not signed off): 26 passed; open: gatesim, routing, power, ir; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL rumba_rx (not signed off): 25 passed; failed: record; open: gatesim, routing, power, ir; not applicable: frozen, rebuilt, levels, faults
 
-DRC (3 of 3), LVS (26 of 26), slack (36 of 36), clocks and record pass. The four open checks
-are listed below with the own check that stands in for each. Two own checks miss their targets
-after at least three attempts each and stand in `signoff/pending` with their best figure and
-cause: clock insertion and the strict antenna deck. Every figure below is from that run. Slack is
-at sign-off, with extracted parasitics and 5% OCV.
+DRC (3 of 3), LVS (26 of 26), slack (36 of 36) and clocks pass with the spares in. `record`
+failed because `runs/signoff.csv` still held the figures of 1.0 and the spares add 3.9% of cell
+area; the file has since been renewed from that run's database. Two own checks failed on the
+spare flops (scan shift and clock tree) and were fixed after the run. The four open checks are
+faults of the command, listed below with the own check that stands in for each. The clock
+insertion limit stays missed and stands in `signoff/pending` with its figure and cause, as does
+the strict antenna deck, which passed in this run by a routing choice. Every figure below is from
+the run at 5a0803f. Slack is at sign-off, with extracted parasitics and 5% OCV.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock | 120 MHz, 250 ps setup and 50 ps hold uncertainty, slow corner | met in func and shift at every corner: worst setup +0.612 ns (func, slow) | `signoff` slack |
-| hold at fast | slow and fast corners | met in func and shift at every corner: worst +0.013 ns (fast) | `signoff` slack |
+| core clock | 120 MHz, 250 ps setup and 50 ps hold uncertainty, slow corner | met in func and shift at every corner: worst setup +0.647 ns (func, slow) | `signoff` slack |
+| hold at fast | slow and fast corners | met in func and shift at every corner: worst +0.002 ns (fast) | `signoff` slack |
 | macro sample bus and controls | 2.9 ns input and output delay | met: sample bus +5.78 ns setup and +0.37 ns hold, trim and lane enables +1.14 ns setup and +0.96 ns hold (worst of slow and fast) | `make macro-timing` |
 | column ports | 7.5 ns output delay against the forwarded clock, 10 pF | met: worst setup +2.68 ns (`col2_data[0]`, slow), worst hold +3.75 ns (`col_load`, slow) | `signoff` slack |
-| port skew | port registers within 3% of the period of the clock's mean arrival (1 ns for `clk_scan`) | met: 0.59 ns for `clk_scan` in shift at slow, 0.11 ns for `clk_port` in func | `signoff` clocks |
+| port skew | port registers within 3% of the period of the clock's mean arrival (1 ns for `clk_scan`) | met: 0.54 ns for `clk_scan` in shift at slow | `signoff` clocks |
 | phase loop | at most 4 cycles | 2 cycles on every lane, routed netlist | `make phase-loop-final` |
-| standby power | at most 18% of full load, clock tree included | 15.5% (4.052 of 26.167 mW, typical corner, routed netlist) | `make power POWER_STAGE=6_final` |
-| static IR drop | 3% per rail | not judged by `signoff` (see below); 0.36% on VDD and 0.31% on VSS | `make ir` |
-| clock insertion | at most 3 ns at the slow corner (design review) | missed: 1.20 to 3.36 ns on `clk_core` flops (208 of 3,669 above 3 ns, SRAMs to 3.37), 2.65 to 3.31 ns on `clk_port` flops (355 of 733 above); registers at the receiver macro's pins at most 2.21 ns | `make clock-tree` |
+| standby power | at most 18% of full load, clock tree included | 15.6% (4.073 of 26.180 mW, typical corner, routed netlist) | `make power POWER_STAGE=6_final` |
+| static IR drop | 3% per rail | not judged by `signoff` (see below); 0.35% on VDD and 0.32% on VSS | `make ir` |
+| clock insertion | at most 3 ns at the slow corner (design review) | missed: 1.15 to 3.34 ns on `clk_core` flops (208 of 3,669 above 3 ns, SRAMs to 3.41), 2.76 to 3.21 ns on `clk_port` flops (3 of 733 above); registers at the receiver macro's pins at most 2.17 ns | `make clock-tree` |
 | line period | 2,667 core cycles at 45 kHz | 2,666 (workload, +100 ppm) | `signoff` bench |
 | die outline | 3.1 mm square, at most 9,610,000 um2 | 3,100 x 3,100 um | `make check-floorplan`, `signoff` goals |
-| utilization | at most 53% at the start | 33.6% | `make check-floorplan` |
-| cells | about 21,000 placed (corrected from 31,000), at most 42,000 | 22,957 placed, 16,820 synthesized | `signoff` size |
+| utilization | at most 53% at the start | 34.0% | `make check-floorplan` |
+| cells | about 21,000 placed (corrected from 31,000), at most 42,000 | 24,468 placed (1,512 of them spare cells), 16,820 synthesized | `signoff` size |
 | DRC and LVS | no violation | pass: DRC 3 of 3 items (1,345 markers inside the kit's pads not counted, where a bond pad meets its I/O cell), LVS 26 of 26 | `signoff` drc, lvs |
-| antennas | kit's rules, and its deck with a diode counted only from the layer that joins it | kit's rules pass; the strict deck marks one SRAM address input at 222.7 (220 may stand): missed | `signoff` antenna, `make antenna-strict` |
+| antennas | kit's rules, and its deck with a diode counted only from the layer that joins it | pass, no marker in the strict deck at 5a0803f (222.7 on one SRAM BIST address input in 1.0) | `signoff` antenna, `make antenna-strict` |
 | gate-level simulation | testbench passes on the routed netlist | 6 of 6 runs pass (workload twice, resets, standby, port timing, registers) | `make gatesim-final` |
 | mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass (mutants 100%, lines 99.5%, branches 99.2%) | `signoff` mutants, coverage |
 
@@ -61,6 +62,26 @@ The command's faults, each tried again in the run of record with `signoff` 1.6d 
 - ir: it needs the power check's figure. `make ir` is the own estimate.
 - routing top_layer: the 62 port terminals on the bond pads' TopMetal2 are counted as routing.
   `make check-layers` finds no signal or clock wire above Metal5.
+
+Release 1.1 (in preparation)
+----------------------------
+
+Release 1.1 is release 1.0 with a field of spare cells in the base layers, so that a later
+functional fix can be made in the metal and via layers alone. The RTL is unchanged.
+
+- A stage after global placement (`flow/spares.tcl`) places 54 groups of 28 cells (NAND, NOR,
+  AND-OR-invert, inverters, 2:1 muxes, XOR, buffers, reset scan flops and shared ties) over the
+  logic regions, with every register within 300 um of a group; *Rumba-RX implementation plan*,
+  section Spare cells, derives the mix, count and places.
+- `make spares` lists every spare; the floorplan check holds them to the plan; *Rumba-RX
+  integration notes*, section Engineering changes, gives the base layers and the steps of a
+  metal-only change.
+- The chip GDS is written without timestamps and the hand-off SPEF with a fixed date.
+- `make worst-paths` and `make hold-buffers` report the worst path of each mode and corner and the
+  hold cells by clock branch.
+
+Its run of record is still to be made: a clean `make signoff` of a commit that holds the fixes
+found in the run at 5a0803f. The tag `1.1` goes on the release commit after that run.
 
 Release 1.0
 -----------
@@ -94,7 +115,7 @@ Layout of the repository
 | `views/` | receiver macro LEF, Liberty at three corners, their generators and an arc check |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration, the project's hooks, the ECO stage, seal ring and fill, pad table |
-| `scripts/` | own checks: floorplan, layers, placed design, reset, phase loop, scan shift, macro timing, clock tree, power, gate-level runs |
+| `scripts/` | own checks: floorplan, layers, placed design, reset, phase loop, scan shift, macro timing, clock tree, power, gate-level runs; spare table, worst paths, hold cells |
 | `signoff/` | `signoff` configuration, locked limits and open items |
 | `doc/` | specification, implementation plan, design review, macro views, integration notes, pad table |
 | `runs/` | run table, run records, layout pictures |
@@ -122,7 +143,8 @@ this machine a clean clone takes about 10 minutes.
 `make signoff` rebuilds the chip from a clean checkout: the flow to GDS, `make eco`, `make
 finish`, then `signoff run` and `make final-checks`, which runs the own checks on the final
 database (`reset-x-final`, `phase-loop-final`, `scan-shift`, `macro-timing`, `check-floorplan`,
-`check-layers`, `clock-tree`, `power`, `ir`, `gatesim-final`, `antenna-strict`) beside it, and
-last `make handoff`, which collects the hand-off views into `build/handoff` (*Rumba-RX integration notes*, Hand-off views).
-The run of record took 193 minutes on 8 cores with no other run on the machine, 101 of them in
-DRC, whose largest deck runs beside the own checks' gate-level runs.
+`check-layers`, `clock-tree`, `power`, `ir`, `gatesim-final`, `antenna-strict`, `spares`) beside
+it, then `make handoff`, which collects the hand-off views into `build/handoff` (*Rumba-RX
+integration notes*, Hand-off views), and last `make worst-paths` and `make hold-buffers`.
+The run at 5a0803f took 191 minutes on 8 cores, 99 of them in DRC, whose largest deck runs beside
+the own checks' gate-level runs.
