@@ -96,8 +96,8 @@ An excerpt of the spare table::
 The scan and clock checks were fixed in commit 291e826. On this run's database the scan shift
 simulation then passes (3 chains of 1,485, 1,485 and 1,486 flops, 6,072 cycles) and the clock
 check fails only on the insertion limit (``clk_core`` flops to 3.337 ns, SRAMs to 3.407 ns,
-``clk_port`` flops to 3.205 ns). The worst paths of this run are in
-``runs/worst_paths_5a0803f.txt``, and ``make hold-buffers`` counts 1,714 hold cells from the flow
+``clk_port`` flops to 3.205 ns). The worst paths of this run are the
+same, line for line, as those of the run of record at 3d4ec6a in ``runs/worst_paths_3d4ec6a.txt``, and ``make hold-buffers`` counts 1,714 hold cells from the flow
 (27,909 um2) and 78 from the ECO stage (1,274 um2).
 
 Strict antenna deck
@@ -257,3 +257,6 @@ Outcome
 The run decided the fixes in 70acbba (record file) and 291e826 (scan and clock checks). Release 1.1
 is not tagged yet: its run of record must be a clean ``make signoff`` of a commit that holds them.
 
+
+The run of record of release 1.1 is *Run of record at 3d4ec6a (release 1.1)*, whose databases
+are the same files as this run's.

@@ -68,3 +68,5 @@ run_71e2453,signoff,func,slow,0.612,0.000,,0,0,512677
 run_71e2453,signoff,shift,fast,,,0.013,0,0,512677
 run_5a0803f,signoff,func,slow,0.647,0.000,,0,0,532673
 run_5a0803f,signoff,shift,fast,,,0.002,0,0,532673
+run_3d4ec6a,signoff,func,slow,0.647,0.000,,0,0,532673
+run_3d4ec6a,signoff,shift,fast,,,0.002,0,0,532673
