@@ -83,11 +83,14 @@ all three.
 The chip GDS is written with zero timestamps, and every SPEF copy in the folder carries the fixed
 header line ``*DATE "0"``. The netlist, the LEF and the SPEF files of a rebuild from the same commit
 therefore equal the released ones byte for byte, and their checksums in the manifest can be compared
-directly. The Liberty files have also repeated so far, but a difference in them is judged by their
-arcs, with the forwarded clock arcs above left out. The GDS does not repeat byte for byte even so.
-Between the runs at 71e2453 and 93aa798, whose DEF files are the same, the chip GDS files differed
-in the order of their shapes. Two chip GDS files are compared instead by an XOR of every layer
-(``strmxor`` of KLayout), which must report no difference.
+directly. The Liberty files do not always repeat: between the runs at 5a0803f and 3d4ec6a, whose
+final databases are the same file, the slow and fast Liberty files differed only in the arcs of
+the forwarded clock pins described above. A difference in them is therefore judged by their arcs,
+with those arcs left out. The GDS does not repeat byte for byte either. Between the runs at
+71e2453 and 93aa798, whose DEF files are the same, the chip GDS files differed in the order of
+their shapes, and between 5a0803f and 3d4ec6a they differed again at the same size. Two chip GDS files are compared instead by an XOR
+of every layer (``strmxor`` of KLayout), which reported no difference for both pairs and must
+report none.
 
 The chip LEF and Liberty are made in ``build/views`` (``VIEWS_WORK``), which links
 ``6_final.odb``, ``6_final.sdc`` and ``6_final.spef`` from ``FINAL`` instead of writing beside
@@ -237,8 +240,8 @@ constraints nor simulated yet.
    1, ``scan_in[1]``, ``col1_data[0]``, "1,485", ``u_col2.u_fwd.clk_out``, ``u_col1.data[0]``
    2, ``scan_in[2]``, ``col2_data[0]``, "1,486", ``u_col0.u_fwd.clk_out``, ``u_col2.data[0]``
 
-The counts above are those of the scan shift simulation on the final database of the run
-*Run of record at 71e2453*. The chains are stitched after
+The counts above are those of the scan shift simulation on the final databases of the runs
+*Run of record at 71e2453* and *Run of record at 3d4ec6a (release 1.1)*, which are the same. The chains are stitched after
 global placement and their order changes with each placement, so test patterns must be taken
 from the final database. Every chain starts with a falling-edge toggle flop of a forwarded clock
 (chain 0 with two of them), so every ``scan_in`` is captured on the falling edge of ``ref_clk``.

@@ -9,27 +9,26 @@ ports with forwarded 60 MHz clocks. The die is pad-limited at 3.1 mm square with
 
 ![routed chip](runs/rumba_rx_final.png)
 
-The picture shows the final database of the run *Run at 5a0803f (spare cells)* (`make image`),
-with the receiver macro in the southwest corner, the eight SRAMs along the north and east pads
-and the 54 spare-cell groups in orange.
+The picture shows the final database of the *Run of record at 3d4ec6a (release 1.1)* (`make
+image`), with the receiver macro in the southwest corner, the eight SRAMs along the north and east
+pads and the 54 spare-cell groups in orange.
 
 Status
 ------
 
-The chip is not signed off. Release 1.0 (tag `1.0`) is described below. Release 1.1 adds spare
-cells to the base layers and is not tagged yet. The latest full run, `make signoff` in a fresh
-clone of commit 5a0803f (run record *Run at 5a0803f (spare cells)*), gave:
+The chip is not signed off. The latest release is 1.1 (tag `1.1`), which adds spare cells to the
+base layers of release 1.0 (tag `1.0`); both are described below. The run of record of 1.1,
+`make signoff` in a fresh clone of commit 3d4ec6a (run record *Run of record at 3d4ec6a (release
+1.1)*), gave:
 
-    SIGNOFF FAIL rumba_rx (not signed off): 25 passed; failed: record; open: gatesim, routing, power, ir; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN rumba_rx (not signed off): 26 passed; open: gatesim, routing, power, ir; not applicable: frozen, rebuilt, levels, faults
 
-DRC (3 of 3), LVS (26 of 26), slack (36 of 36) and clocks pass with the spares in. `record`
-failed because `runs/signoff.csv` still held the figures of 1.0 and the spares add 3.9% of cell
-area; the file has since been renewed from that run's database. Two own checks failed on the
-spare flops (scan shift and clock tree) and were fixed after the run. The four open checks are
-faults of the command, listed below with the own check that stands in for each. The clock
-insertion limit stays missed and stands in `signoff/pending` with its figure and cause, as does
-the strict antenna deck, which passed in this run by a routing choice. Every figure below is from
-the run at 5a0803f. Slack is at sign-off, with extracted parasitics and 5% OCV.
+DRC (3 of 3), LVS (26 of 26), slack (36 of 36), clocks and record pass with the spares in. The
+four open checks are the rows that were open in 1.0, faults of the command, listed below with the
+own check that stands in for each. The clock insertion limit stays missed and stands in
+`signoff/pending` with its figure and cause, as does the strict antenna deck, which passes in
+this run by a routing choice. Every figure below is from that run. Slack is at sign-off, with
+extracted parasitics and 5% OCV.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -41,17 +40,17 @@ the run at 5a0803f. Slack is at sign-off, with extracted parasitics and 5% OCV.
 | phase loop | at most 4 cycles | 2 cycles on every lane, routed netlist | `make phase-loop-final` |
 | standby power | at most 18% of full load, clock tree included | 15.6% (4.073 of 26.180 mW, typical corner, routed netlist) | `make power POWER_STAGE=6_final` |
 | static IR drop | 3% per rail | not judged by `signoff` (see below); 0.35% on VDD and 0.32% on VSS | `make ir` |
-| clock insertion | at most 3 ns at the slow corner (design review) | missed: 1.15 to 3.34 ns on `clk_core` flops (208 of 3,669 above 3 ns, SRAMs to 3.41), 2.76 to 3.21 ns on `clk_port` flops (3 of 733 above); registers at the receiver macro's pins at most 2.17 ns | `make clock-tree` |
+| clock insertion | at most 3 ns at the slow corner (design review) | missed: 1.15 to 3.34 ns on `clk_core` flops (208 of 3,669 above 3 ns, SRAMs to 3.41), 2.76 to 3.21 ns on `clk_port` flops (3 of 733 above, SRAMs to 3.01); registers at the receiver macro's pins at most 2.17 ns | `make clock-tree` |
 | line period | 2,667 core cycles at 45 kHz | 2,666 (workload, +100 ppm) | `signoff` bench |
 | die outline | 3.1 mm square, at most 9,610,000 um2 | 3,100 x 3,100 um | `make check-floorplan`, `signoff` goals |
 | utilization | at most 53% at the start | 34.0% | `make check-floorplan` |
 | cells | about 21,000 placed (corrected from 31,000), at most 42,000 | 24,468 placed (1,512 of them spare cells), 16,820 synthesized | `signoff` size |
 | DRC and LVS | no violation | pass: DRC 3 of 3 items (1,345 markers inside the kit's pads not counted, where a bond pad meets its I/O cell), LVS 26 of 26 | `signoff` drc, lvs |
-| antennas | kit's rules, and its deck with a diode counted only from the layer that joins it | pass, no marker in the strict deck at 5a0803f (222.7 on one SRAM BIST address input in 1.0) | `signoff` antenna, `make antenna-strict` |
+| antennas | kit's rules, and its deck with a diode counted only from the layer that joins it | pass, no marker in the strict deck (222.7 on one SRAM BIST address input in 1.0) | `signoff` antenna, `make antenna-strict` |
 | gate-level simulation | testbench passes on the routed netlist | 6 of 6 runs pass (workload twice, resets, standby, port timing, registers) | `make gatesim-final` |
 | mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass (mutants 100%, lines 99.5%, branches 99.2%) | `signoff` mutants, coverage |
 
-The command's faults, each tried again in the run of record with `signoff` 1.6d and quoted in
+The command's faults, each tried again in the run of record of 1.1 with `signoff` 1.6d and quoted in
 `signoff/pending`, and the own check that stands in:
 
 - gatesim and power: the final netlist does not build in `signoff`, whose stand-in model of
@@ -63,25 +62,42 @@ The command's faults, each tried again in the run of record with `signoff` 1.6d 
 - routing top_layer: the 62 port terminals on the bond pads' TopMetal2 are counted as routing.
   `make check-layers` finds no signal or clock wire above Metal5.
 
-Release 1.1 (in preparation)
-----------------------------
+Release 1.1
+-----------
 
-Release 1.1 is release 1.0 with a field of spare cells in the base layers, so that a later
-functional fix can be made in the metal and via layers alone. The RTL is unchanged.
+Release 1.1 is the annotated tag `1.1`. It is release 1.0 with a field of spare cells in the base
+layers, so that a later functional fix can be made in the metal and via layers alone. The RTL,
+constraints and `signoff` limits are unchanged. Its commit holds the same RTL, constraints, flow,
+scripts and `signoff` configuration as commit 3d4ec6a, the commit of the run of record; the
+commits between them change only `README.md`, `doc/`, `runs/` and `signoff/pending`.
+
+What 1.1 adds:
 
 - A stage after global placement (`flow/spares.tcl`) places 54 groups of 28 cells (NAND, NOR,
-  AND-OR-invert, inverters, 2:1 muxes, XOR, buffers, reset scan flops and shared ties) over the
-  logic regions, with every register within 300 um of a group; *Rumba-RX implementation plan*,
-  section Spare cells, derives the mix, count and places.
+  AND-OR-invert, inverters, 2:1 muxes, XOR, buffers, reset scan flops and shared ties), 1,512
+  cells in all, over the logic regions, with every register within 300 um of a group; *Rumba-RX
+  implementation plan*, section Spare cells, derives the mix, count and places.
 - `make spares` lists every spare; the floorplan check holds them to the plan; *Rumba-RX
   integration notes*, section Engineering changes, gives the base layers and the steps of a
   metal-only change.
-- The chip GDS is written without timestamps and the hand-off SPEF with a fixed date.
+- The chip GDS is written without timestamps and the hand-off SPEF with a fixed date; the
+  integration notes say which views repeat byte for byte and how the others are compared.
 - `make worst-paths` and `make hold-buffers` report the worst path of each mode and corner and the
   hold cells by clock branch.
 
-Its run of record is still to be made: a clean `make signoff` of a commit that holds the fixes
-found in the run at 5a0803f. The tag `1.1` goes on the release commit after that run.
+Run of record and verdict:
+
+- Run of record: *Run of record at 3d4ec6a (release 1.1)*, `make signoff NUM_CORES=8
+  SIGNOFF_JOBS=6` in a fresh clone, 198 minutes.
+- Verdict: SIGNOFF OPEN, 26 checks passed, open on gatesim, power, ir and routing top_layer, the
+  same four `tool:` rows as in 1.0, each with a stand-in own check that passes.
+- Against 1.0: setup at slow +0.647 ns (+0.612), hold at fast +0.002 ns (+0.013), standby 15.6%
+  (15.5%), 24,468 placed cells (22,957), 3.9% more cell area, 1.0% more wire. The hold and
+  standby changes and their causes are in the run record.
+- Open rows in `signoff/pending`: the four `tool:` rows, `clock_tree` (insertion up to 3.41 ns
+  against 3 ns at slow, four attempts) and `antenna_strict` (no marker in 1.1, but the cause seen
+  in 1.0 stays in the design; four attempts, one untried idea).
+- Hand-off: `make handoff`, as in 1.0; `runs/signoff.csv` holds the figures of the run of record.
 
 Release 1.0
 -----------
@@ -101,7 +117,7 @@ commits between them change only `README.md`, `doc/`, `runs/` and `signoff/pendi
 - Hand-off: `make handoff` writes GDS, netlist, LEF, Liberty at three corners, SPEF at three
   corners and the SDC of both modes into `build/handoff`, with a manifest of sizes and SHA-256
   sums; *Rumba-RX integration notes* describes them.
-- `runs/signoff.csv` holds the figures of the run of record.
+- At tag `1.0`, `runs/signoff.csv` holds the figures of its run of record.
 
 Layout of the repository
 ------------------------
@@ -146,5 +162,5 @@ database (`reset-x-final`, `phase-loop-final`, `scan-shift`, `macro-timing`, `ch
 `check-layers`, `clock-tree`, `power`, `ir`, `gatesim-final`, `antenna-strict`, `spares`) beside
 it, then `make handoff`, which collects the hand-off views into `build/handoff` (*Rumba-RX
 integration notes*, Hand-off views), and last `make worst-paths` and `make hold-buffers`.
-The run at 5a0803f took 191 minutes on 8 cores, 99 of them in DRC, whose largest deck runs beside
+The run of record of 1.1 took 198 minutes on 8 cores, 102 of them in DRC, whose largest deck runs beside
 the own checks' gate-level runs.
