@@ -159,32 +159,40 @@ eco-1: eco-synth
 	  > $(ECO1_REPORTS)/eco1_compare.txt 2>&1 || { tail -n 25 $(ECO1_REPORTS)/eco1_compare.txt; exit 1; }
 	grep "^cells\|^nets\|^eco_compare" $(ECO1_REPORTS)/eco1_compare.txt
 	cp $(dir $(ECO1_START))6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(dir $(ECO1_START))6_final.sdc $(ECO1_RESULTS)/6_final.sdc
 	cp $(ECO1_SYNTH) $(ECO1_RESULTS)/1_2_yosys.v
 	$(ECO1_ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
 	$(MAKE) finish RESULTS=$(ECO1_RESULTS) FINISH_WORK=$(CURDIR)/build/eco1/finish
 	$(MAKE) base-xor XOR_RELEASED=$(FINAL)/rumba_rx.gds XOR_CHANGED=$(ECO1_RESULTS)/rumba_rx.gds \
 	  XOR_OUT=$(ECO1_REPORTS)/base_xor.gds
 
-# chip abstract and timing views of the final database, one session a corner,
-# because with several corners loaded the fast view takes the slow delays
+# chip abstract and timing views of the released chip's final database, one
+# session a corner, because with several corners loaded the fast view takes the
+# slow delays
 # The flow writes them beside the database it reads. They are therefore made in
 # a work folder of their own that links the final database, which can then be
-# read-only.
+# read-only. Release 1.2 is the change's final database (ECO1_RESULTS) with the
+# change's sign-off parasitics; RELEASE_FINAL=$(FINAL) RELEASE_SIGNOFF=$(SIGNOFF_OUT)
+# RELEASE_VARIANT=eco give the views of release 1.1.
+RELEASE_FINAL ?= $(ECO1_RESULTS)
+RELEASE_SIGNOFF ?= $(ECO1_SIGNOFF_OUT)
+RELEASE_VARIANT ?= eco1
 VIEWS_WORK ?= $(CURDIR)/build/views
-CHIP_VIEWS = $(VIEWS_WORK)/results/ihp-sg13g2/rumba_rx/$(ECO_VARIANT)
+CHIP_VIEWS = $(VIEWS_WORK)/results/ihp-sg13g2/rumba_rx/$(RELEASE_VARIANT)
 VIEW_CORNERS = slow typ fast
 VIEWS_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(VIEWS_WORK) \
-  FLOW_VARIANT=$(ECO_VARIANT) \
+  FLOW_VARIANT=$(RELEASE_VARIANT) \
   NUM_CORES=$(NUM_CORES)
 
 .PHONY: views
 views:
-	ls $(FINAL)/6_final.odb $(FINAL)/6_final.sdc $(FINAL)/6_final.spef
+	ls $(RELEASE_FINAL)/6_final.odb $(RELEASE_FINAL)/6_final.sdc $(RELEASE_FINAL)/6_final.spef
 	mkdir -p $(CHIP_VIEWS)
 	rm -f $(CHIP_VIEWS)/rumba_rx.lef $(CHIP_VIEWS)/rumba_rx_*.lib
-	ln -sf $(abspath $(FINAL))/6_final.odb $(abspath $(FINAL))/6_final.sdc $(abspath $(FINAL))/6_final.spef $(CHIP_VIEWS)/
+	ln -sf $(abspath $(RELEASE_FINAL))/6_final.odb $(abspath $(RELEASE_FINAL))/6_final.sdc \
+	  $(abspath $(RELEASE_FINAL))/6_final.spef $(CHIP_VIEWS)/
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_ORFS) CORNERS=$(corner) do-generate_abstract || exit 1;)
 	ls $(CHIP_VIEWS)/rumba_rx.lef $(foreach corner,$(VIEW_CORNERS),$(CHIP_VIEWS)/rumba_rx_$(corner).lib)
 
@@ -196,11 +204,11 @@ SIGNOFF_MODES = func shift
 .PHONY: handoff
 handoff: views
 	python3 scripts/handoff.py --out $(HANDOFF) \
-	  rumba_rx.gds=$(FINAL)/rumba_rx.gds \
-	  rumba_rx.v=$(FINAL)/6_final.v \
+	  rumba_rx.gds=$(RELEASE_FINAL)/rumba_rx.gds \
+	  rumba_rx.v=$(RELEASE_FINAL)/6_final.v \
 	  rumba_rx.lef=$(CHIP_VIEWS)/rumba_rx.lef \
 	  $(foreach corner,$(VIEW_CORNERS),rumba_rx_$(corner).lib=$(CHIP_VIEWS)/rumba_rx_$(corner).lib) \
-	  $(foreach corner,$(SIGNOFF_CORNERS),rumba_rx_$(corner).spef=$(SIGNOFF_OUT)/parasitics/$(corner).spef) \
+	  $(foreach corner,$(SIGNOFF_CORNERS),rumba_rx_$(corner).spef=$(RELEASE_SIGNOFF)/parasitics/$(corner).spef) \
 	  $(foreach mode,$(SIGNOFF_MODES),rumba_rx_$(mode).sdc=constraints/$(mode).sdc)
 
 # SPARES_USED names the connection table of a change, whose spares are then
@@ -348,26 +356,49 @@ ci-eco: eco-src
 ci-early: ci-place
 	signoff run signoff/rumba_rx.toml --early $(RESULTS)/3_place.odb
 
-# sign-off from a clean checkout
+# sign-off from a clean checkout: release 1.1 rebuilt and release 1.2 made on it
 # The flow runs to GDS, the ECO stage repairs the routed database, and seal ring
-# and fill are added. The sign-off command and every own check on the final
-# layout then run side by side, and the target fails if any of them failed.
+# and fill are added; that is the chip of release 1.1. Its sign-off and own
+# checks then run side by side with the change of release 1.2 (eco1-signoff:
+# the change on that database, then its own sign-off and own checks). The start
+# of the change is compared with the 1.1 hand-off, the 1.1 hold path is reported
+# on both databases, and the views of release 1.2 are handed off. The target
+# fails if any step failed; every step runs.
 FINAL = $(BUILD)/results/ihp-sg13g2/rumba_rx/$(ECO_VARIANT)
 FINAL_CHECKS = reset-x-final phase-loop-final scan-shift macro-timing check-floorplan \
                check-layers clock-tree power ir gatesim-final antenna-strict spares
 SIGNOFF_OUT ?= build/signoff/rumba_rx
+ECO1_SIGNOFF_OUT ?= build/signoff/rumba_rx_eco1
+SIGNOFF_BUILD = -D build=$(patsubst $(CURDIR)/%,%,$(BUILD))
 
-.PHONY: signoff final-checks
+.PHONY: signoff final-checks eco1-signoff
 signoff: gds
 	$(MAKE) eco
 	$(MAKE) finish RESULTS=$(FINAL)
 	status=0; \
 	  $(MAKE) final-checks > $(BUILD)/final_checks.log 2>&1 & checks=$$!; \
-	  signoff run signoff/rumba_rx.toml -D build=$(patsubst $(CURDIR)/%,%,$(BUILD)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	  $(MAKE) eco1-signoff > $(BUILD)/eco1_signoff.log 2>&1 & eco1=$$!; \
+	  signoff run signoff/rumba_rx.toml $(SIGNOFF_BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	  wait $$checks || status=1; \
 	  tail -n 20 $(BUILD)/final_checks.log; \
+	  $(MAKE) eco1-start-check || status=1; \
+	  $(MAKE) hold-buffers || status=1; \
+	  wait $$eco1 || status=1; \
+	  tail -n 40 $(BUILD)/eco1_signoff.log; \
+	  $(MAKE) eco1-hold-path || status=1; \
 	  $(MAKE) handoff || status=1; \
-	  $(MAKE) worst-paths hold-buffers || status=1; \
+	  $(MAKE) worst-paths || status=1; \
+	  exit $$status
+
+# the change of release 1.2 on the rebuilt 1.1 database, then its sign-off, and
+# side by side its own checks and the new case on the released RTL
+eco1-signoff: eco-1
+	status=0; \
+	  ( s=0; $(MAKE) eco1-checks || s=1; $(MAKE) eco-test-released || s=1; exit $$s ) \
+	    > $(CURDIR)/build/eco1/checks.log 2>&1 & checks=$$!; \
+	  signoff run signoff/rumba_rx_eco1.toml $(SIGNOFF_BUILD) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
+	  wait $$checks || status=1; \
+	  tail -n 20 $(CURDIR)/build/eco1/checks.log; \
 	  exit $$status
 
 # the same own checks on the change's final database, with reports of their own
@@ -383,7 +414,7 @@ eco1-checks:
 	    XOR_RELEASED=$(FINAL)/rumba_rx.gds XOR_CHANGED=$(ECO1_RESULTS)/rumba_rx.gds XOR_OUT=$(ECO1_OWN)/base_xor.gds \
 	    CLOCK_REPORTS=$(ECO1_OWN)/clock IR_REPORTS=$(ECO1_OWN)/ir MACRO_REPORTS=$(ECO1_OWN)/macro \
 	    POWER_WORK=$(ECO1_OWN)/power SCAN_WORK=$(ECO1_OWN)/scan_shift GATESIM_WORK=$(ECO1_OWN)/gatefinal \
-	    ANTENNA_WORK=$(ECO1_OWN)/antenna_strict RESET_X_BUILD=$(ECO1_OWN)/reset_x \
+	    ANTENNA_WORK=$(ECO1_OWN)/antenna_strict RESET_X_BUILD=$(ECO1_OWN)/reset_x PHASE_LOOP_BUILD=$(ECO1_OWN)/phase_loop \
 	    SPARE_TABLE=$(ECO1_OWN)/spares.csv || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -398,9 +429,10 @@ final-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(FINAL_CHECKS)"
 
-# worst setup and hold path of each mode and corner, and the hold buffers of
-# the final database, on the sign-off run's parasitics
-PATHS_REPORTS = $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/paths
+# worst setup and hold path of each mode and corner of the released chip, and
+# the hold buffers that the ECO stage put into the base, each on its sign-off
+# run's parasitics
+PATHS_REPORTS ?= $(CURDIR)/build/paths/$(RELEASE_VARIANT)
 HOLD_REPORTS = $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/hold
 spef_of = $(SIGNOFF_OUT)/parasitics/$(filter $(1)_%,$(SIGNOFF_CORNERS)).spef
 
@@ -408,8 +440,8 @@ spef_of = $(SIGNOFF_OUT)/parasitics/$(filter $(1)_%,$(SIGNOFF_CORNERS)).spef
 worst-paths:
 	mkdir -p $(PATHS_REPORTS)
 	$(foreach mode,func shift,$(foreach corner,slow fast, \
-	  PATHS_MODE=$(mode) PATHS_CORNER=$(corner) PATHS_LIBS="$(LIBS_$(corner))" PATHS_ODB=$(FINAL)/6_final.odb \
-	  PATHS_SPEF=$(call spef_of,$(corner)) PATHS_SDC=constraints/$(mode).sdc \
+	  PATHS_MODE=$(mode) PATHS_CORNER=$(corner) PATHS_LIBS="$(LIBS_$(corner))" PATHS_ODB=$(RELEASE_FINAL)/6_final.odb \
+	  PATHS_SPEF=$(RELEASE_SIGNOFF)/parasitics/$(filter $(corner)_%,$(SIGNOFF_CORNERS)).spef PATHS_SDC=constraints/$(mode).sdc \
 	  PATHS_REPORT=$(PATHS_REPORTS)/$(mode)_$(corner).rpt \
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/worst_paths.tcl > $(PATHS_REPORTS)/$(mode)_$(corner).log 2>&1 || exit 1;))
 	grep -h " slack " $(PATHS_REPORTS)/*.log
@@ -433,7 +465,6 @@ eco1-start-check:
 # the worst hold path of 1.1, on the start and on the final database of the change
 # Each database is read with its own sign-off parasitics.
 HOLD_PATH_PIN = u_col1.cfg_q$$_DFFE_PN0P_/SCD
-ECO1_SIGNOFF_OUT ?= build/signoff/rumba_rx_eco1
 ECO1_PATHS = $(ECO1_REPORTS)/hold_path
 
 .PHONY: eco1-hold-path
@@ -474,8 +505,9 @@ phase-loop: synth
 reset-x-final:
 	$(if $(RESET_X_BUILD),RESET_X_BUILD=$(RESET_X_BUILD)) scripts/reset_x/run.sh netlist $(RESULTS)/6_final.v
 
+PHASE_LOOP_BUILD ?= $(CURDIR)/build/phase_loop
 phase-loop-final:
-	python3 scripts/phase_loop.py --netlist $(RESULTS)/6_final.v
+	python3 scripts/phase_loop.py --netlist $(RESULTS)/6_final.v --build $(PHASE_LOOP_BUILD)
 
 # testbench runs on the routed netlist with the kit's cell, pad and SRAM models
 NETLIST ?= $(RESULTS)/6_final.v
