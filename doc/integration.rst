@@ -48,21 +48,26 @@ no GDS in the repository, and its outline stays empty of fill.
 Hand-off folder
 ~~~~~~~~~~~~~~~
 
-``make handoff`` runs ``make views`` and then copies the chip's views into ``build/handoff``
-under the names below, together with ``manifest.tsv``, which gives each file's size in bytes and
+``make handoff`` runs ``make views`` and then copies the views of the released chip into
+``build/handoff`` under the names below, together with ``manifest.tsv``, which gives each file's size in bytes and
 its SHA-256. None of these files is kept in the repository. The folder is removed and written
 again on every run. If a view is missing or empty, the target fails with the name of each such
 view and leaves no folder behind. ``make finish`` and the sign-off run must therefore have
 completed on the same database first.
 
+The released chip is release 1.2 by default: ``RELEASE_FINAL`` is the final folder of the change
+(``build/eco1/flow/results/ihp-sg13g2/rumba_rx/eco1``) and ``RELEASE_SIGNOFF`` its sign-off run
+(``build/signoff/rumba_rx_eco1``). ``RELEASE_FINAL=FINAL RELEASE_SIGNOFF=build/signoff/rumba_rx
+RELEASE_VARIANT=eco`` give the views of release 1.1 from the same build.
+
 .. csv-table::
    :header: file, made by, copied from, use
 
-   ``rumba_rx.gds``, ``make finish``, ``FINAL/rumba_rx.gds``, "layout with seal ring and fill, for mask data preparation"
-   ``rumba_rx.v``, ``make eco``, ``FINAL/6_final.v``, "routed netlist, for gate-level simulation and for timing with the SPEF"
+   ``rumba_rx.gds``, ``make finish``, ``RELEASE_FINAL/rumba_rx.gds``, "layout with seal ring and fill, for mask data preparation"
+   ``rumba_rx.v``, ``make eco`` or ``make eco-1``, ``RELEASE_FINAL/6_final.v``, "routed netlist, for gate-level simulation and for timing with the SPEF"
    ``rumba_rx.lef``, ``make views``, "``rumba_rx.lef`` in the views folder", "abstract of the die with its pins and obstructions, for placing the chip as a block in a larger design"
    "``rumba_rx_slow.lib``, ``_typ.lib``, ``_fast.lib``", ``make views``, "the same names in the views folder", "timing model of the chip at each corner, for timing it as a block"
-   "``rumba_rx_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``, ``_fast_1p32V_m40C.spef``", ``make signoff``, "``<corner>.spef`` in ``SIGNOFF_OUT/parasitics``", "parasitics of the routed netlist at each sign-off corner"
+   "``rumba_rx_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``, ``_fast_1p32V_m40C.spef``", ``make signoff``, "``<corner>.spef`` in ``RELEASE_SIGNOFF/parasitics``", "parasitics of the routed netlist at each sign-off corner"
    "``rumba_rx_func.sdc``, ``rumba_rx_shift.sdc``", source files, "``constraints/func.sdc``, ``constraints/shift.sdc``", "constraints of the two modes, as used at sign-off"
 
 The Liberty corners slow, typ and fast are those of the SPEF files with the same prefix. Each
@@ -93,13 +98,14 @@ of every layer (``strmxor`` of KLayout), which reported no difference for both p
 report none.
 
 The chip LEF and Liberty are made in ``build/views`` (``VIEWS_WORK``), which links
-``6_final.odb``, ``6_final.sdc`` and ``6_final.spef`` from ``FINAL`` instead of writing beside
-them. The database and sign-off run of another build can therefore be collected without writing
+``6_final.odb``, ``6_final.sdc`` and ``6_final.spef`` from ``RELEASE_FINAL`` instead of writing
+beside them. The database and sign-off run of another build can therefore be collected without writing
 to that build, while ``HANDOFF`` and ``VIEWS_WORK`` keep their defaults in this checkout:
 
 .. code-block:: sh
 
-   make handoff BUILD=<build>/flow SIGNOFF_OUT=<build>/signoff/rumba_rx
+   make handoff RELEASE_FINAL=<build>/eco1/flow/results/ihp-sg13g2/rumba_rx/eco1 \
+     RELEASE_SIGNOFF=<build>/signoff/rumba_rx_eco1
 
 Pad ring
 --------
@@ -352,6 +358,22 @@ Metal1 is among the changed masks of 1.2, together with Via1 to Via4 and Metal2 
 Via1 added on a spare pin or taken off a tie changes the Metal1 enclosure where it overhangs a
 narrow pin. The wells, Activ, GatPoly, the implants, Cont and their fill, and TopVia1 to TopMetal2,
 are held as released.
+
+The views of 1.2 against those of 1.1, both written from the run of record of 1.2 (*Run of record
+at d3a771f (release 1.2)*):
+
+- GDS: only the changed masks differ; the base layers XOR empty.
+- Netlist and SPEF: the connections of the 49 spares and the 135 rerouted nets.
+- LEF: the same pin and obstruction blocks, the pins listed in another order.
+- Liberty: the same pins in another order; apart from the forwarded clock pins, the arcs of 13
+  pins moved by at most 19 ps (``rst_n`` at slow), because a few rerouted clock-leaf nets run
+  beside clock wires of 1.1 and add a few femtofarads to them. Clock and reset timing at the
+  pins is otherwise that of 1.1.
+- SDC: unchanged.
+
+A board or module team that timed 1.1 can keep its budgets: the worst setup slack inside the chip
+falls by 30 ps to +0.617 ns at slow and every column output stays within the budgets of Board-level
+timing.
 
 After 1.2, 1,139 of the 1,188 spare gates and flops remain, 102 of them flops, in all 54 groups
 (*Rumba-RX implementation plan*, Correctable-error change, lists the 49 in use). A later change

@@ -610,6 +610,12 @@ mended with a further spare buffer or a longer wire. The worst hold path of 1.1 
 fast, ``u_col0.line_done`` to ``u_col1.cfg_q/SCD`` through ``eco_clkbuf_19091``) has none of its
 nets or leaves changed. Its slack is reported before and after the change.
 
+The rerouted clock leaves carry a second risk, seen in the run of record of 1.2: where such a leaf
+runs beside a clock wire of 1.1, it adds a few femtofarads to that wire and moves every path
+behind it. Port 2's gated core clock, 38 um beside a rerouted port-clock leaf, cost the worst
+setup path 30 ps (+0.647 to +0.617 ns). A later change can route its clock leaves with a wider
+spacing to other clock nets.
+
 Port 0's flag, 2 mm long, ended on one NOR input at a Metal3 ratio of 340 against 200. Diodes
 would add cells, so long nets get jumpers to a higher layer next to the gate, a net still over the
 ratio is routed again alone with a wider margin, and port 0's flag gets two repeaters from the

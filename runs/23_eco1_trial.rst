@@ -110,10 +110,15 @@ Against release 1.1
    "IR drop VDD, VSS (try 3)", "0.35%, 0.32%", "0.35%, 0.32%", 0
    "DRC, LVS", "pass, pass", "not run, pass", ""
 
+Correction, from *Run of record at d3a771f (release 1.2)*: the three rows of shift setup above were
+not sign-off's worst slack, which includes the maximum delay of the ``fault`` output. Sign-off
+gives +1.261, +3.887 and +5.219 ns at slow, typical and fast, for 1.1 and for the change alike.
+
 Setup at slow loses 30 ps on the path of 1.1, ``u_col2.queue_q[35]`` to ``u_col2.data[5]``, whose
 nets and clock leaves did not change. The loss most likely comes from coupling to the rerouted
-nets of port 2's region; the path was not traced stage by stage. Hold at typical loses 7 ps on a
-path into port 2's write register. The wire grows by 13.3 mm, 22.7 mm of new wire less the old
+nets of port 2's region; the path was not traced stage by stage here. Hold at typical loses 7 ps on a
+path into port 2's write register. *Run of record at d3a771f (release 1.2)* traces both to one
+gated clock of port 2's branch, which a rerouted port-clock leaf runs beside. The wire grows by 13.3 mm, 22.7 mm of new wire less the old
 wires of the changed nets.
 
 The worst hold path of 1.1 (``make eco1-hold-path``, each database with its sign-off parasitics):

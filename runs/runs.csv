@@ -72,3 +72,7 @@ run_3d4ec6a,signoff,func,slow,0.647,0.000,,0,0,532673
 run_3d4ec6a,signoff,shift,fast,,,0.002,0,0,532673
 eco1_trial,signoff,func,slow,0.617,0.000,,0,,532673
 eco1_trial,signoff,shift,fast,,,0.004,0,,532673
+run_d3a771f,signoff,func,slow,0.647,0.000,,0,0,532673
+run_d3a771f,signoff,shift,fast,,,0.002,0,0,532673
+run_d3a771f_eco1,signoff,func,slow,0.617,0.000,,0,0,532673
+run_d3a771f_eco1,signoff,shift,fast,,,0.004,0,0,532673

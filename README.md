@@ -7,54 +7,59 @@ in IHP SG13G2 at 120 MHz. It recovers four 720 Mbps lanes from the analog receiv
 1,920-pixel, 24-bit line in eight two-port SRAMs and drives four column drivers over 10-bit
 ports with forwarded 60 MHz clocks. The die is pad-limited at 3.1 mm square with an 88-pad ring.
 
-![routed chip](runs/rumba_rx_final.png)
+![routed chip](runs/rumba_rx_1.2.png)
 
-The picture shows the final database of the *Run of record at 3d4ec6a (release 1.1)* (`make
-image`), with the receiver macro in the southwest corner, the eight SRAMs along the north and east
-pads and the 54 spare-cell groups in orange.
+The picture shows the final database of release 1.2 from the *Run of record at d3a771f (release
+1.2)* (`make image` with the change's nets and spares), with the receiver macro in the southwest
+corner, the eight SRAMs along the north and east pads, the 54 spare-cell groups in orange, the 49
+spares that the change of 1.2 uses in dark red and its 135 rerouted nets in magenta.
 
 Status
 ------
 
-The chip is not signed off. The latest release is 1.1 (commit 3b7fa03, tag `1.1`), which adds
-spare cells to the base layers of release 1.0 (commit f909c3b, tag `1.0`); both are described
-below. A fresh clone holds no tags, so each release is named by its commit. Release 1.2, which adds
-fault cause 9 as a metal-only change on the 1.1 database, is built and has been tried on the 1.1
-database but has no run of record yet (section Release 1.2, in preparation). The run of record of 1.1,
-`make signoff` in a fresh clone of commit 3d4ec6a (run record *Run of record at 3d4ec6a (release
-1.1)*), gave:
+The chip is not signed off. The latest release is 1.2 (tag `1.2`), the chip of 1.1 with fault
+cause 9, the correctable memory error, made as a metal-only change on the spare cells of 1.1.
+Release 1.1 (commit 3b7fa03, tag `1.1`) added the spare cells to the base layers of release 1.0
+(commit f909c3b, tag `1.0`). A fresh clone holds no tags, so each release is named by its commit.
+The run of record of 1.2, `make signoff` in a fresh clone of commit d3a771f (run record *Run of
+record at d3a771f (release 1.2)*), rebuilt 1.1 with the netlist and SPEF sums of the 1.1 hand-off
+and gave, for 1.1 and for the change:
 
     SIGNOFF OPEN rumba_rx (not signed off): 26 passed; open: gatesim, routing, power, ir; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN rumba_rx_eco1 (not signed off): 27 passed; open: gatesim, routing, power, ir; not applicable: rebuilt, levels, faults
 
-DRC (3 of 3), LVS (26 of 26), slack (36 of 36), clocks and record pass with the spares in. The
-four open checks are the rows that were open in 1.0, faults of the command, listed below with the
-own check that stands in for each. The clock insertion limit stays missed and stands in
-`signoff/pending` with its figure and cause, as does the strict antenna deck, which passes in
-this run by a routing choice. Every figure below is from that run. Slack is at sign-off, with
-extracted parasitics and 5% OCV.
+The change's configuration passes frozen (base layers, ports, pins, outline, clock tree and the
+grid layers as in 1.1), its goals (no cell added, removed, moved or resized; 135 nets rerouted),
+equivalence and rtl against the patched copy, DRC (3 of 3), LVS (26 of 26), slack (36 of 36), clocks and
+record. The four open checks of each are faults of the command, listed below with the own check
+that stands in for each. The clock insertion limit stays missed and stands in `signoff/pending`
+with its figure and cause, as does the strict antenna deck, which passes in this run by a routing
+choice. Every figure below is of the 1.2 chip in that run. Slack is at sign-off, with extracted
+parasitics and 5% OCV.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock | 120 MHz, 250 ps setup and 50 ps hold uncertainty, slow corner | met in func and shift at every corner: worst setup +0.647 ns (func, slow) | `signoff` slack |
-| hold at fast | slow and fast corners | met in func and shift at every corner: worst +0.002 ns (fast) | `signoff` slack |
-| macro sample bus and controls | 2.9 ns input and output delay | met: sample bus +5.78 ns setup and +0.37 ns hold, trim and lane enables +1.14 ns setup and +0.96 ns hold (worst of slow and fast) | `make macro-timing` |
-| column ports | 7.5 ns output delay against the forwarded clock, 10 pF | met: worst setup +2.68 ns (`col2_data[0]`, slow), worst hold +3.75 ns (`col_load`, slow) | `signoff` slack |
+| core clock | 120 MHz, 250 ps setup and 50 ps hold uncertainty, slow corner | met in func and shift at every corner: worst setup +0.617 ns (func, slow; +0.647 in 1.1) | `signoff` slack |
+| hold at fast | slow and fast corners | met in func and shift at every corner: worst +0.0035 ns (fast) | `signoff` slack |
+| macro sample bus and controls | 2.9 ns input and output delay | met: sample bus +5.75 ns setup and +0.40 ns hold, trim +2.37 and +0.93 ns, lane enables +1.25 and +1.04 ns (worst of slow and fast) | `make macro-timing` |
+| column ports | 7.5 ns output delay against the forwarded clock, 10 pF | met: worst setup +2.79 ns (`col2_data[0]`, slow), worst hold +3.70 ns (`col_load`, slow) | `signoff` slack |
 | port skew | port registers within 3% of the period of the clock's mean arrival (1 ns for `clk_scan`) | met: 0.54 ns for `clk_scan` in shift at slow | `signoff` clocks |
 | phase loop | at most 4 cycles | 2 cycles on every lane, routed netlist | `make phase-loop-final` |
-| standby power | at most 18% of full load, clock tree included | 15.6% (4.073 of 26.180 mW, typical corner, routed netlist) | `make power POWER_STAGE=6_final` |
+| standby power | at most 18% of full load, clock tree included | 15.6% (4.089 of 26.220 mW, typical corner, routed netlist) | `make power POWER_STAGE=6_final` |
 | static IR drop | 3% per rail | not judged by `signoff` (see below); 0.35% on VDD and 0.32% on VSS | `make ir` |
-| clock insertion | at most 3 ns at the slow corner (design review) | missed: 1.15 to 3.34 ns on `clk_core` flops (208 of 3,669 above 3 ns, SRAMs to 3.41), 2.76 to 3.21 ns on `clk_port` flops (3 of 733 above, SRAMs to 3.01); registers at the receiver macro's pins at most 2.17 ns | `make clock-tree` |
+| clock insertion | at most 3 ns at the slow corner (design review) | missed: 1.15 to 3.34 ns on `clk_core` flops (208 of 3,671 above 3 ns, SRAMs to 3.41), 2.76 to 3.21 ns on `clk_port` flops (3 of 737 above, SRAMs to 3.01), as in 1.1 | `make clock-tree` |
 | line period | 2,667 core cycles at 45 kHz | 2,666 (workload, +100 ppm) | `signoff` bench |
 | die outline | 3.1 mm square, at most 9,610,000 um2 | 3,100 x 3,100 um | `make check-floorplan`, `signoff` goals |
 | utilization | at most 53% at the start | 34.0% | `make check-floorplan` |
-| cells | about 21,000 placed (corrected from 31,000), at most 42,000 | 24,468 placed (1,512 of them spare cells), 16,820 synthesized | `signoff` size |
+| cells | about 21,000 placed (corrected from 31,000), at most 42,000 | 24,468 placed (1,512 spare cells, 49 of them in use), 16,921 synthesized from the patched RTL | `signoff` size |
+| metal-only change | no cell added, removed, moved or resized; at most the 135 changed nets rerouted; base layers as in 1.1 | 0, 0, 0, 0; 135; base-layer XOR empty on 28 layers | `signoff` frozen and goals, `make eco-1` |
 | DRC and LVS | no violation | pass: DRC 3 of 3 items (1,345 markers inside the kit's pads not counted, where a bond pad meets its I/O cell), LVS 26 of 26 | `signoff` drc, lvs |
-| antennas | kit's rules, and its deck with a diode counted only from the layer that joins it | pass, no marker in the strict deck (222.7 on one SRAM BIST address input in 1.0) | `signoff` antenna, `make antenna-strict` |
-| gate-level simulation | testbench passes on the routed netlist | 6 of 6 runs pass (workload twice, resets, standby, port timing, registers) | `make gatesim-final` |
+| antennas | kit's rules, and its deck with a diode counted only from the layer that joins it | pass, no marker in the strict deck | `signoff` antenna, `make antenna-strict` |
+| gate-level simulation | testbench passes on the routed netlist | 7 of 7 runs pass, the correctable-error case among them | `make gatesim-final` |
 | mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass (mutants 100%, lines 99.5%, branches 99.2%) | `signoff` mutants, coverage |
 
-The command's faults, each tried again in the run of record of 1.1 with `signoff` 1.6d and quoted in
-`signoff/pending`, and the own check that stands in:
+The command's faults, each tried again in the run of record of 1.2 with `signoff` 1.6d, on both
+configurations, and quoted in `signoff/pending`, and the own check that stands in:
 
 - gatesim and power: the final netlist does not build in `signoff`, whose stand-in model of
   the analog pad drives its pad pin from itself on the AVDD and AVSS nets ("Wire inputs its own
@@ -65,13 +70,17 @@ The command's faults, each tried again in the run of record of 1.1 with `signoff
 - routing top_layer: the 62 port terminals on the bond pads' TopMetal2 are counted as routing.
   `make check-layers` finds no signal or clock wire above Metal5.
 
-Release 1.2, in preparation
----------------------------
+Release 1.2
+-----------
 
-Release 1.2 is to be the chip of 1.1 with fault cause 9, the correctable memory error
-(*Rumba-RX interface*, Correctable memory errors), made in the signal metal and via layers on the
-spare cells. The released `rtl/`, `model/`, `tb/` and cases are unchanged; the change is kept as
-patches under `eco/`.
+Release 1.2 is the annotated tag `1.2`. It is the chip of 1.1 with fault cause 9, the correctable
+memory error (*Rumba-RX interface*, Correctable memory errors), made in the signal metal and via
+layers (Metal1 to Metal5 and Via1 to Via4) on the spare cells; *Rumba-RX integration notes*,
+Release 1.2 change, gives the changed masks and the spares left. The released `rtl/`, `model/`,
+`tb/`, cases and constraints are those of 1.1; the change is kept as patches under `eco/`. Its
+commit holds the same sources, flow, scripts and `signoff` configurations as commit d3a771f, the
+commit of the run of record; the commits between them change only `README.md`, `doc/`, `runs/`
+and `signoff/pending`.
 
 | target | what it does |
 |---|---|
@@ -82,19 +91,25 @@ patches under `eco/`.
 | `make eco1-start-check` | compares the rebuilt 1.1 netlist and SPEF with the 1.1 hand-off manifest |
 | `make eco1-checks` | the own checks on the change's final database, with the used spares and the new case |
 | `make eco1-hold-path` | the worst hold path of 1.1 on the start and on the change |
+| `make eco1-signoff` | `make eco-1`, then the change's sign-off beside its own checks and `make eco-test-released` |
 
 `signoff/rumba_rx_eco1.toml` signs off the change, with the same locked limits, the patched copy
 as its design, a `[frozen]` table and goals of no added, removed, moved or resized cell and at most
 135 rerouted nets. `make ci` also runs its lock, design and bench checks on the patched copy.
 
-The trial of the change on the final database of the run of record of 1.1 (*Trial of the
-correctable-error change on the 1.1 database*) gave SIGNOFF PARTIAL on the change's configuration,
-open only on the four `tool:` rows, with equivalence with the patched synthesis, slack 36 of 36
-(setup at slow +0.617 ns, hold at fast +0.004 ns), LVS, clocks, frozen and goals passing, no cell changed, 135 nets rerouted and every other wire
-unchanged, an empty base-layer XOR, the new case passing on the routed netlist and failing on the
-1.1 RTL. Its DRC was not run on the final routing. `runs/rumba_rx_eco1_trial.png` shows that
-trial's database with the spares in use and the rerouted nets. `make signoff` does not yet build the change;
-the run of record of 1.2 is still to be made.
+- Run of record: *Run of record at d3a771f (release 1.2)*, `make signoff NUM_CORES=8
+  SIGNOFF_JOBS=6` in a fresh clone, 117 minutes.
+- Verdicts: 1.1 rebuilt, SIGNOFF OPEN with 26 passed as in 1.1; the change, SIGNOFF OPEN with 27
+  passed, open only on the four `tool:` rows of 1.1, each with a stand-in own check that passes.
+- Against 1.1: setup at slow +0.617 ns (+0.647), hold at typical +0.059 ns (+0.066), port skew
+  of `clk_scan` 0.540 ns (0.537), standby 4.089 mW (4.073), all through clock wires of the change
+  that run beside clock wires of 1.1, traced in the run record; hold at fast +0.0035 ns (+0.0015),
+  the 1.1 hold path +0.0183 ns (+0.0015); 13.3 mm more wire; no cell changed.
+- The new case `corrected` fails on the 1.1 RTL and passes at RTL and on the routed netlist.
+- Open rows in `signoff/pending`: the four `tool:` rows under each configuration, `clock_tree`
+  and `antenna_strict`, as in 1.1.
+- Hand-off: `make handoff` writes the views of 1.2; `runs/signoff.csv` holds the figures of both
+  configurations.
 
 Release 1.1
 -----------
@@ -193,11 +208,13 @@ constraints that match nothing, illegal macros, unconnected supplies), `signoff 
 the placed database and the floorplan check. `.ci/run` installs what it needs and calls it. On
 this machine a clean clone takes about 10 minutes.
 
-`make signoff` rebuilds the chip from a clean checkout: the flow to GDS, `make eco`, `make
-finish`, then `signoff run` and `make final-checks`, which runs the own checks on the final
-database (`reset-x-final`, `phase-loop-final`, `scan-shift`, `macro-timing`, `check-floorplan`,
-`check-layers`, `clock-tree`, `power`, `ir`, `gatesim-final`, `antenna-strict`, `spares`) beside
-it, then `make handoff`, which collects the hand-off views into `build/handoff` (*Rumba-RX
-integration notes*, Hand-off views), and last `make worst-paths` and `make hold-buffers`.
-The run of record of 1.1 took 198 minutes on 8 cores, 102 of them in DRC, whose largest deck runs beside
-the own checks' gate-level runs.
+`make signoff` rebuilds releases 1.1 and 1.2 from a clean checkout: the flow to GDS, `make eco`
+and `make finish` give the chip of 1.1. Then three things run side by side: `signoff run` of 1.1,
+`make final-checks`, which runs the own checks on its final database (`reset-x-final`,
+`phase-loop-final`, `scan-shift`, `macro-timing`, `check-floorplan`, `check-layers`,
+`clock-tree`, `power`, `ir`, `gatesim-final`, `antenna-strict`, `spares`), and `make
+eco1-signoff`, the change of 1.2 with its own sign-off and checks. Last come `make
+eco1-start-check`, `make hold-buffers`, `make eco1-hold-path`, `make handoff`, which collects the
+hand-off views of 1.2 into `build/handoff` (*Rumba-RX integration notes*, Hand-off views), and
+`make worst-paths`. The run of record of 1.2 took 117 minutes on 8 cores; the two DRC runs, 58
+minutes each, overlap.
