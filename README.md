@@ -17,7 +17,7 @@ spares that the change of 1.2 uses in dark red and its 135 rerouted nets in mage
 Status
 ------
 
-The chip is not signed off. The latest release is 1.2 (tag `1.2`), the chip of 1.1 with fault
+The chip is not signed off. The latest release is 1.2 (commit d646b80, tag `1.2`), the chip of 1.1 with fault
 cause 9, the correctable memory error, made as a metal-only change on the spare cells of 1.1.
 Release 1.1 (commit 3b7fa03, tag `1.1`) added the spare cells to the base layers of release 1.0
 (commit f909c3b, tag `1.0`). A fresh clone holds no tags, so each release is named by its commit.
@@ -73,7 +73,7 @@ configurations, and quoted in `signoff/pending`, and the own check that stands i
 Release 1.2
 -----------
 
-Release 1.2 is the annotated tag `1.2`. It is the chip of 1.1 with fault cause 9, the correctable
+Release 1.2 is the annotated tag `1.2` on commit d646b80. It is the chip of 1.1 with fault cause 9, the correctable
 memory error (*Rumba-RX interface*, Correctable memory errors), made in the signal metal and via
 layers (Metal1 to Metal5 and Via1 to Via4) on the spare cells; *Rumba-RX integration notes*,
 Release 1.2 change, gives the changed masks and the spares left. The released `rtl/`, `model/`,
