@@ -93,90 +93,15 @@ eco:
 	$(ECO_ORFS) do-6_report do-gds
 	ls $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.v
 
-# patched copy of the sources for a functional change on the released chip
-# The released rtl/, model/, tb/ and cases stay as they are. The change is kept
-# as patches under eco/ and applied to a copy, whose design.json names the
-# copy's own files.
-ECO_SRC = build/eco1/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-
-.PHONY: eco-src
-eco-src:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb tests doc design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 eco/design.py $(ECO_SRC)
-
-# the copy's testbench and its correctable-error case on the released RTL, after eco-src
-# Release 1.1 lacks cause 9, so the target passes only when the testbench runs the case to
-# its end and fails it. The receiver macro's RTL holds only its ports, and the testbench's
-# model of the macro takes its place.
-ECO_RELEASED_WORK ?= $(CURDIR)/build/eco1/released
-ECO_RELEASED_RTL = $(filter-out rtl/rx_afe.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-
-.PHONY: eco-test-released
-eco-test-released:
-	python3 scripts/gatesim/run.py --netlist $(ECO_RELEASED_RTL) --src $(ECO_SRC) --sram-model \
-	  --runs corrected --expect-fail --work $(ECO_RELEASED_WORK) --jobs 3
-
-# functional change on the released chip, made in the metal and via layers
-# The patched copy is synthesized for the equivalence check. The change itself
-# starts from the released final database, connects spare cells as the
-# connection table says, routes only the changed nets and keeps every cell and
-# every other wire as it was, which eco_compare.py then checks.
-ECO1_WORK = $(CURDIR)/build/eco1/flow
-ECO1_RESULTS = $(ECO1_WORK)/results/ihp-sg13g2/rumba_rx/eco1
-ECO1_REPORTS = $(ECO1_WORK)/reports/ihp-sg13g2/rumba_rx/eco1
-ECO1_LOGS = $(ECO1_WORK)/logs/ihp-sg13g2/rumba_rx/eco1
-ECO1_SYNTH = $(ECO1_WORK)/results/ihp-sg13g2/rumba_rx/base/1_2_yosys.v
-ECO1_START ?= $(FINAL)/6_final.odb
-ECO1_VERILOG = $(ECO_SRC)/rtl/rumba_pkg.sv $(filter-out %/rumba_pkg.sv %/rx_afe.sv,$(wildcard $(ECO_SRC)/rtl/*.sv))
-ECO1_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(ECO1_WORK) \
-  NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS="$(DONT_USE)" \
-  GDS_ALLOW_EMPTY='$(GDS_EMPTY)'
-ECO1_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  $(BUILD)/objects/RM_IHPSG13_2P_512x32_c2_bm_bist_antenna.lef $(CURDIR)/views/rx_afe.lef \
-  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
-
-.PHONY: eco-synth eco-1
-eco-synth: eco-src
-	TMPDIR=/tmp $(ECO1_ORFS) VERILOG_FILES="$(abspath $(ECO1_VERILOG))" synth
-
-eco-1: eco-synth
-	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
-	$(foreach step,edit route, \
-	  ECO1_STEP=$(step) ECO1_START=$(ECO1_START) ECO1_TABLE=eco/connections.csv ECO1_LEFS="$(ECO1_LEFS)" \
-	  ECO1_RESULTS=$(ECO1_RESULTS) ECO1_REPORTS=$(ECO1_REPORTS) NUM_CORES=$(NUM_CORES) \
-	  openroad -exit -no_splash -python flow/eco1.py > $(ECO1_LOGS)/6_0_eco1_$(step).log 2>&1 \
-	  || { tail -n 20 $(ECO1_LOGS)/6_0_eco1_$(step).log; exit 1; };)
-	grep -h "^eco1:" $(ECO1_LOGS)/6_0_eco1_edit.log $(ECO1_LOGS)/6_0_eco1_route.log
-	openroad -exit -no_splash -python scripts/eco_compare.py --start $(ECO1_START) \
-	  --result $(ECO1_RESULTS)/6_1_fill.odb --changed $(ECO1_REPORTS)/eco1_changed_nets.txt \
-	  > $(ECO1_REPORTS)/eco1_compare.txt 2>&1 || { tail -n 25 $(ECO1_REPORTS)/eco1_compare.txt; exit 1; }
-	grep "^cells\|^nets\|^eco_compare" $(ECO1_REPORTS)/eco1_compare.txt
-	cp $(dir $(ECO1_START))6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
-	cp $(dir $(ECO1_START))6_final.sdc $(ECO1_RESULTS)/6_final.sdc
-	cp $(ECO1_SYNTH) $(ECO1_RESULTS)/1_2_yosys.v
-	$(ECO1_ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
-	$(MAKE) finish RESULTS=$(ECO1_RESULTS) FINISH_WORK=$(CURDIR)/build/eco1/finish
-	$(MAKE) base-xor XOR_RELEASED=$(FINAL)/rumba_rx.gds XOR_CHANGED=$(ECO1_RESULTS)/rumba_rx.gds \
-	  XOR_OUT=$(ECO1_REPORTS)/base_xor.gds
-
 # chip abstract and timing views of the released chip's final database, one
 # session a corner, because with several corners loaded the fast view takes the
 # slow delays
 # The flow writes them beside the database it reads. They are therefore made in
 # a work folder of their own that links the final database, which can then be
-# read-only. Release 1.2 is the change's final database (ECO1_RESULTS) with the
-# change's sign-off parasitics; RELEASE_FINAL=$(FINAL) RELEASE_SIGNOFF=$(SIGNOFF_OUT)
-# RELEASE_VARIANT=eco give the views of release 1.1.
-RELEASE_FINAL ?= $(ECO1_RESULTS)
-RELEASE_SIGNOFF ?= $(ECO1_SIGNOFF_OUT)
-RELEASE_VARIANT ?= eco1
+# read-only.
+RELEASE_FINAL ?= $(FINAL)
+RELEASE_SIGNOFF ?= $(SIGNOFF_OUT)
+RELEASE_VARIANT ?= $(ECO_VARIANT)
 VIEWS_WORK ?= $(CURDIR)/build/views
 CHIP_VIEWS = $(VIEWS_WORK)/results/ihp-sg13g2/rumba_rx/$(RELEASE_VARIANT)
 VIEW_CORNERS = slow typ fast
@@ -299,7 +224,7 @@ antenna-strict:
 # Metal1 is compared only with XOR_METAL1 set, because the change may widen its
 # via enclosures. Its difference is printed either way.
 XOR_RELEASED ?= $(FINAL)/rumba_rx.gds
-XOR_CHANGED ?= $(CURDIR)/build/eco1/flow/results/ihp-sg13g2/rumba_rx/eco1/rumba_rx.gds
+XOR_CHANGED ?=
 XOR_METAL1 ?=
 XOR_OUT ?= $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/base_xor.gds
 
@@ -346,79 +271,32 @@ SIGNOFF_JOBS ?= 4
 ci-signoff: check-cases
 	signoff run signoff/rumba_rx.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/signoff
 
-# the change's configuration on its patched copy
-ci-eco: eco-src
-	rm -rf build/eco1/cases && cp -r $(ECO_SRC)/tests/cases build/eco1/cases
-	cd $(ECO_SRC) && python3 model/rumba_model.py && python3 model/make_cases.py
-	diff -r -q build/eco1/cases $(ECO_SRC)/tests/cases
-	signoff run signoff/rumba_rx_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/signoff_eco1
-
 ci-early: ci-place
 	signoff run signoff/rumba_rx.toml --early $(RESULTS)/3_place.odb
 
-# sign-off from a clean checkout: release 1.1 rebuilt and release 1.2 made on it
+# sign-off from a clean checkout
 # The flow runs to GDS, the ECO stage repairs the routed database, and seal ring
-# and fill are added; that is the chip of release 1.1. Its sign-off and own
-# checks then run side by side with the change of release 1.2 (eco1-signoff:
-# the change on that database, then its own sign-off and own checks). The start
-# of the change is compared with the 1.1 hand-off, the 1.1 hold path is reported
-# on both databases, and the views of release 1.2 are handed off. The target
-# fails if any step failed; every step runs.
+# and fill are added. Sign-off and the own checks then run side by side, and the
+# views are handed off. The target fails if any step failed; every step runs.
 FINAL = $(BUILD)/results/ihp-sg13g2/rumba_rx/$(ECO_VARIANT)
 FINAL_CHECKS = reset-x-final phase-loop-final scan-shift macro-timing check-floorplan \
                check-layers clock-tree power ir gatesim-final antenna-strict spares
 SIGNOFF_OUT ?= build/signoff/rumba_rx
-ECO1_SIGNOFF_OUT ?= build/signoff/rumba_rx_eco1
 SIGNOFF_BUILD = -D build=$(patsubst $(CURDIR)/%,%,$(BUILD))
 
-.PHONY: signoff final-checks eco1-signoff
+.PHONY: signoff final-checks
 signoff: gds
 	$(MAKE) eco
 	$(MAKE) finish RESULTS=$(FINAL)
 	status=0; \
 	  $(MAKE) final-checks > $(BUILD)/final_checks.log 2>&1 & checks=$$!; \
-	  $(MAKE) eco1-signoff > $(BUILD)/eco1_signoff.log 2>&1 & eco1=$$!; \
 	  signoff run signoff/rumba_rx.toml $(SIGNOFF_BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	  wait $$checks || status=1; \
 	  tail -n 20 $(BUILD)/final_checks.log; \
-	  $(MAKE) eco1-start-check || status=1; \
 	  $(MAKE) hold-buffers || status=1; \
-	  wait $$eco1 || status=1; \
-	  tail -n 40 $(BUILD)/eco1_signoff.log; \
-	  $(MAKE) eco1-hold-path || status=1; \
 	  $(MAKE) handoff || status=1; \
 	  $(MAKE) worst-paths || status=1; \
 	  exit $$status
-
-# the change of release 1.2 on the rebuilt 1.1 database, then its sign-off, and
-# side by side its own checks and the new case on the released RTL
-eco1-signoff: eco-1
-	status=0; \
-	  ( s=0; $(MAKE) eco1-checks || s=1; $(MAKE) eco-test-released || s=1; exit $$s ) \
-	    > $(CURDIR)/build/eco1/checks.log 2>&1 & checks=$$!; \
-	  signoff run signoff/rumba_rx_eco1.toml $(SIGNOFF_BUILD) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
-	  wait $$checks || status=1; \
-	  tail -n 20 $(CURDIR)/build/eco1/checks.log; \
-	  exit $$status
-
-# the same own checks on the change's final database, with reports of their own
-ECO1_CHECKS = $(FINAL_CHECKS) base-xor
-ECO1_OWN = $(CURDIR)/build/eco1/checks
-
-.PHONY: eco1-checks
-eco1-checks:
-	failed=""; \
-	for check in $(ECO1_CHECKS); do \
-	  $(MAKE) $$check RESULTS=$(ECO1_RESULTS) STAGE=6_final SPEF=$(ECO1_RESULTS)/6_final.spef POWER_STAGE=6_final \
-	    CLOCK_STAGE=6_final SPARES_USED=eco/connections.csv GATESIM_SRC=$(ECO_SRC) \
-	    XOR_RELEASED=$(FINAL)/rumba_rx.gds XOR_CHANGED=$(ECO1_RESULTS)/rumba_rx.gds XOR_OUT=$(ECO1_OWN)/base_xor.gds \
-	    CLOCK_REPORTS=$(ECO1_OWN)/clock IR_REPORTS=$(ECO1_OWN)/ir MACRO_REPORTS=$(ECO1_OWN)/macro \
-	    POWER_WORK=$(ECO1_OWN)/power SCAN_WORK=$(ECO1_OWN)/scan_shift GATESIM_WORK=$(ECO1_OWN)/gatefinal \
-	    ANTENNA_WORK=$(ECO1_OWN)/antenna_strict RESET_X_BUILD=$(ECO1_OWN)/reset_x PHASE_LOOP_BUILD=$(ECO1_OWN)/phase_loop \
-	    SPARE_TABLE=$(ECO1_OWN)/spares.csv || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed: $(ECO1_CHECKS)"
 
 final-checks:
 	failed=""; \
@@ -446,37 +324,26 @@ worst-paths:
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/worst_paths.tcl > $(PATHS_REPORTS)/$(mode)_$(corner).log 2>&1 || exit 1;))
 	grep -h " slack " $(PATHS_REPORTS)/*.log
 
-# the rebuilt start of the change against the hand-off manifest of release 1.1
-# The netlist and the three SPEF files must carry the released sums, and the
-# start database's own sum is printed for later releases.
-ECO1_START_VIEWS = $(CURDIR)/build/eco1/start_views
+# a rebuilt release against its hand-off manifest under releases/
+# The netlist and the sign-off parasitics of the three corners must carry the
+# released sums. The GDS differs in bytes between runs of the same flow and is
+# not compared. For release 1.2, built at its own commit:
+#   CHECK_NETLIST=<clone>/build/eco1/flow/results/ihp-sg13g2/rumba_rx/eco1/6_final.v
+#   CHECK_PARASITICS=<clone>/build/signoff/rumba_rx_eco1/parasitics
+CHECK_RELEASE ?= 1.2
+CHECK_NETLIST ?=
+CHECK_PARASITICS ?=
+CHECK_VIEWS = $(CURDIR)/build/release_check/$(CHECK_RELEASE)
 
-.PHONY: eco1-start-check
-eco1-start-check:
-	python3 scripts/handoff.py --out $(ECO1_START_VIEWS) rumba_rx.v=$(FINAL)/6_final.v \
-	  $(foreach corner,$(SIGNOFF_CORNERS),rumba_rx_$(corner).spef=$(SIGNOFF_OUT)/parasitics/$(corner).spef)
-	tail -n +2 $(ECO1_START_VIEWS)/manifest.tsv > $(ECO1_START_VIEWS)/rows.tsv
-	if grep -v -x -F -f eco/release_1.1_manifest.tsv $(ECO1_START_VIEWS)/rows.tsv; then \
-	  echo "start differs from release 1.1 in the views above"; exit 1; fi
-	test $$(wc -l < $(ECO1_START_VIEWS)/rows.tsv) = 4
-	echo "start equals release 1.1: netlist and SPEF at $(words $(SIGNOFF_CORNERS)) corners"
-	sha256sum $(ECO1_START)
-
-# the worst hold path of 1.1, on the start and on the final database of the change
-# Each database is read with its own sign-off parasitics.
-HOLD_PATH_PIN = u_col1.cfg_q$$_DFFE_PN0P_/SCD
-ECO1_PATHS = $(ECO1_REPORTS)/hold_path
-
-.PHONY: eco1-hold-path
-eco1-hold-path:
-	mkdir -p $(ECO1_PATHS)
-	$(foreach mode,func shift,$(foreach stage,start final, \
-	  PATHS_MODE=$(mode) PATHS_CORNER=fast PATHS_LIBS="$(LIBS_fast)" PATHS_TO='$(HOLD_PATH_PIN)' \
-	  PATHS_ODB=$(if $(filter start,$(stage)),$(ECO1_START),$(ECO1_RESULTS)/6_final.odb) \
-	  PATHS_SPEF=$(if $(filter start,$(stage)),$(SIGNOFF_OUT),$(ECO1_SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef \
-	  PATHS_SDC=constraints/$(mode).sdc PATHS_REPORT=$(ECO1_PATHS)/$(mode)_$(stage).rpt \
-	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/worst_paths.tcl > $(ECO1_PATHS)/$(mode)_$(stage).log 2>&1 || exit 1;))
-	grep -h " hold slack " $(ECO1_PATHS)/*.log
+.PHONY: release-check
+release-check:
+	python3 scripts/handoff.py --out $(CHECK_VIEWS) rumba_rx.v=$(CHECK_NETLIST) \
+	  $(foreach corner,$(SIGNOFF_CORNERS),rumba_rx_$(corner).spef=$(CHECK_PARASITICS)/$(corner).spef)
+	tail -n +2 $(CHECK_VIEWS)/manifest.tsv > $(CHECK_VIEWS)/rows.tsv
+	if grep -v -x -F -f releases/rumba_rx_$(CHECK_RELEASE).tsv $(CHECK_VIEWS)/rows.tsv; then \
+	  echo "the build differs from release $(CHECK_RELEASE) in the views above"; exit 1; fi
+	test $$(wc -l < $(CHECK_VIEWS)/rows.tsv) = 4
+	echo "the build equals release $(CHECK_RELEASE): netlist and SPEF at $(words $(SIGNOFF_CORNERS)) corners"
 
 hold-buffers:
 	mkdir -p $(HOLD_REPORTS)
@@ -488,8 +355,8 @@ hold-buffers:
 	sed -n '/^kind/,/^$$/p' $(HOLD_REPORTS)/func_fast.rpt
 
 # continuous integration
-.PHONY: check-cases power ci-signoff ci-eco ci-early ci
-ci: check-cases pads ci-signoff ci-eco ci-place ci-floorplan-check ci-early
+.PHONY: check-cases power ci-signoff ci-early ci
+ci: check-cases pads ci-signoff ci-place ci-floorplan-check ci-early
 
 # four-state reset simulation and phase loop, on the synthesized netlist as well
 .PHONY: reset-x phase-loop
@@ -509,17 +376,14 @@ PHASE_LOOP_BUILD ?= $(CURDIR)/build/phase_loop
 phase-loop-final:
 	python3 scripts/phase_loop.py --netlist $(RESULTS)/6_final.v --build $(PHASE_LOOP_BUILD)
 
-# testbench runs on the routed netlist with the kit's cell, pad and SRAM models
+# every testbench run on the routed netlist, with the kit's cell and pad models
+# and the testbench's SRAM model
 NETLIST ?= $(RESULTS)/6_final.v
 GATESIM_WORK ?= $(CURDIR)/build/gatefinal
-# with GATESIM_SRC set to a patched copy (build/eco1/src), the copy's testbench, SRAM model
-# and correctable-error case
-GATESIM_SRC ?=
 
 .PHONY: gatesim-final
 gatesim-final:
-	python3 scripts/gatesim/run.py --netlist $(NETLIST) --work $(GATESIM_WORK) --jobs 3 \
-	  $(if $(GATESIM_SRC),--src $(GATESIM_SRC) --sram-model --extra-runs corrected)
+	python3 scripts/gatesim/run.py --netlist $(NETLIST) --work $(GATESIM_WORK) --jobs 3
 
 # scan shift through every chain, and macro interface timing by corner
 .PHONY: scan-shift macro-timing

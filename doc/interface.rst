@@ -324,12 +324,12 @@ The registers are written only, by register packets. Status reaches the timing c
      - FAULT_EN
      - 9:0
      - 0x1FF
-     - enable of each fault cause at ``fault``; bit 9 (release 1.2) resets to 0
+     - enable of each fault cause at ``fault``; bit 9 resets to 0
    * - 0x04
      - FAULT_CLR
      - 9:0
      - none
-     - a 1 clears that cause; bit 9 from release 1.2
+     - a 1 clears that cause
    * - 0x05
      - SOFT_RST
      - 5:0
@@ -384,20 +384,20 @@ Fault causes
      - symbol error
      - a symbol of a line has a wrong clock bit or parity, or a line ends early
    * - 9
-     - correctable memory error (release 1.2)
+     - correctable memory error
      - a port reads a pixel word for a line burst with a single-bit error
 
 Each cause is sticky until a FAULT_CLR write clears it. When a cause is set and cleared in the
 same cycle, it stays set. ``fault`` is high while any enabled cause is set. Cause 7 is held in the
 reference clock domain, so ``fault`` rises without the core clock.
 
-Correctable memory errors (release 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Correctable memory errors
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Cause 9 makes the single-bit errors that the ports correct visible, so that a failed bit in a
-line-buffer SRAM is seen before a second error in the same word sets cause 4. Release 1.2 has it;
-the chip of release 1.1 lacks it: there FAULT_EN and FAULT_CLR have bits 8:0 only, bit 9 of
-either is ignored, and a corrected word sets no cause.
+line-buffer SRAM is seen before a second error in the same word sets cause 4. Releases 1.2 and
+2.0 have it. The chip of release 1.1 lacks it: there FAULT_EN and FAULT_CLR have bits 8:0 only,
+bit 9 of either is ignored, and a corrected word sets no cause.
 
 - A port reads a pixel word for a line burst (the same reads that can set cause 4). Its 6-bit
   syndrome is the check bits 29:24 as read, XOR the check bits recomputed from data bits 23:0 as

@@ -974,7 +974,169 @@ def hazards():
     return case
 
 
-BUILDERS = [workload, framing, registers, queue, port_timing, standby, clock_loss, standby_config, resets, sweeps, errors, hazards]
+# correctable memory errors (release 1.2)
+FLIP_PERIOD = 600
+TRIAL_PERIOD = 581
+
+# offset in the blanking of the sweep's clear packet, which puts its write next to the read
+CLEAR_OFFSET = 24
+TRIAL_ADDRESS = 21
+
+
+def corrected():
+    case = Case("corrected", seed=14, skew=(0, 168, 168, 168))
+    power_up(case, ppm=0.0, jitter=0.0, watchdog_us=1200)
+    steps = []
+
+    # checks and flips are placed while the link is built, and scripted in slot order
+    def at(slot, *actions):
+        steps.append((slot, actions))
+
+    def next_bank():
+        return case.line_count % 2
+
+    # every word of every port corrected, with FAULT_EN at its reset value
+    case.register([(REG_ECC_INJ, ecc_inject_value(None, 26))])
+    case.idle(10)
+    case.line(case.random_pixels(), 0, packets=[(12, register_packet([(REG_ECC_INJ, 0)]))])
+    case.line(case.random_pixels(), 1, packets=[(30, register_packet([(REG_FAULT_CLR, ALL_CAUSES)]))])
+    enable_slot = case.slot
+    case.register([(REG_FAULT_EN, CAUSE_MASK)])
+    case.idle(20)
+    clear_slot = case.slot
+    case.register([(REG_FAULT_CLR, 1 << CAUSE_CORRECTABLE)])
+    case.idle(20)
+    at(TRAINING, lambda: case.expect_fault(0), lambda: case.guard("fault", 0))
+    at(enable_slot, lambda: case.guard("fault"), lambda: case.expect_fault(1, SETTLE_NS))
+    at(clear_slot, lambda: case.expect_fault(0, SETTLE_NS), lambda: case.guard("fault", 0))
+
+    # one flipped bit at a time, a data and a check bit in each bank of every port
+    flips = []
+    for port in range(PORTS):
+        for copy in range(2):
+            flips.append((port, (3 + 5 * port + 7 * copy) % 24))
+            flips.append((port, 24 + (port + 2 * copy) % 6))
+    for number, (port, position) in enumerate(flips):
+        start = case.slot
+        flip = (port, next_bank(), 24 + number, position)
+        case.line(case.random_pixels(), 10 + number, period=FLIP_PERIOD,
+                  packets=[(100, register_packet([(REG_FAULT_CLR, 1 << CAUSE_CORRECTABLE)]))])
+        at(start + 470, lambda flip=flip: case.flip(*flip), lambda: case.guard("fault"))
+        at(start + 500, lambda: case.expect_fault(1, symbols_ns(70)))
+        at(start + 1 + DATA_SYMBOLS + 105, lambda: case.expect_fault(0, SETTLE_NS), lambda: case.guard("fault", 0))
+
+    # a spare bit that is not read, and an address beyond the segment
+    start = case.slot
+    bank = next_bank()
+    case.line(case.random_pixels(), 30, period=FLIP_PERIOD)
+    at(start + 470, lambda: case.flip(1, bank, 60, 31), lambda: case.flip(2, bank, 500, 4))
+
+    # FAULT_EN bit 9 masks a held cause, which a release 1.1 clear leaves set
+    case.register([(REG_FAULT_EN, ALL_CAUSES), (REG_ECC_INJ, ecc_inject_value(8))])
+    case.idle(10)
+    case.line(case.random_pixels(), 31, packets=[(12, register_packet([(REG_ECC_INJ, 0)]))])
+    case.line(case.random_pixels(), 32, packets=[(30, register_packet([(REG_FAULT_CLR, ALL_CAUSES)]))])
+    unmasked_slot = case.slot
+    case.register([(REG_FAULT_EN, 1 << CAUSE_CORRECTABLE)])
+    case.idle(20)
+    masked_slot = case.slot
+    case.register([(REG_FAULT_EN, ALL_CAUSES)])
+    case.idle(20)
+    held_slot = case.slot
+    case.register([(REG_FAULT_EN, 1 << CAUSE_CORRECTABLE)])
+    case.idle(20)
+    cleared_slot = case.slot
+    case.register([(REG_FAULT_CLR, 1 << CAUSE_CORRECTABLE)])
+    case.idle(20)
+    at(unmasked_slot, lambda: case.guard("fault"), lambda: case.expect_fault(1, SETTLE_NS))
+    at(masked_slot, lambda: case.expect_fault(0, SETTLE_NS))
+    at(held_slot, lambda: case.expect_fault(1, SETTLE_NS))
+    at(cleared_slot, lambda: case.expect_fault(0, SETTLE_NS), lambda: case.guard("fault", 0))
+
+    # two named bits give cause 4 and not cause 9
+    case.register([(REG_ECC_INJ, ecc_inject_value(11, 29))])
+    case.idle(10)
+    case.line(case.random_pixels(), 33, packets=[(12, register_packet([(REG_ECC_INJ, 0)]))])
+    case.line(case.random_pixels(), 34)
+    double_slot = case.slot
+    case.register([(REG_FAULT_EN, 1 << CAUSE_ECC)])
+    case.idle(20)
+    double_clear_slot = case.slot
+    case.register([(REG_FAULT_CLR, CAUSE_MASK), (REG_FAULT_EN, 0)])
+    case.idle(20)
+    at(double_slot, lambda: case.guard("fault"), lambda: case.expect_fault(1, SETTLE_NS))
+    at(double_clear_slot, lambda: case.expect_fault(0, SETTLE_NS), lambda: case.guard("fault", 0))
+
+    # Set and cleared in one cycle. One word of port 0 with two flipped bits and the same
+    # word of port 1 with one are read on the same beat, so causes 4 and 9 are set on the same
+    # edges. The clear is swept across that read in steps of one core cycle, and each outcome
+    # of cause 9 must equal that of cause 4.
+    trials = 8
+    first = case.trial_count + 1
+    for number in range(trials):
+        start = case.slot
+        bank = next_bank()
+        address = TRIAL_ADDRESS + 2 * (number // 4)
+        slot = number % 4
+        writes = [(REG_TRIM, 0)] * 4
+        writes[slot] = (REG_FAULT_CLR, (1 << CAUSE_ECC) | (1 << CAUSE_CORRECTABLE))
+        case.line(case.random_pixels(), 40 + number, period=TRIAL_PERIOD, packets=[
+            (CLEAR_OFFSET, register_packet(writes)),
+            (45, register_packet([(REG_FAULT_EN, 1 << CAUSE_ECC)])),
+            (65, register_packet([(REG_FAULT_EN, 1 << CAUSE_CORRECTABLE)])),
+            (85, register_packet([(REG_FAULT_CLR, CAUSE_MASK), (REG_FAULT_EN, 0)]))])
+        blank = start + 1 + DATA_SYMBOLS
+        delay = -3 * (slot - 4 * (number // 4))
+        at(start + 470, lambda a=address, b=bank: case.flip(0, b, a, 2), lambda a=address, b=bank: case.flip(0, b, a, 28),
+           lambda a=address, b=bank: case.flip(1, b, a, 17), lambda: case.guard("fault"))
+        at(blank + 63, lambda n=first + number, d=delay: case.check_trial(n, 1, 0, d, False))
+        at(blank + 83, lambda n=first + trials + number, d=delay: case.check_trial(n, 1, 0, d, False))
+        at(blank + 95, lambda: case.guard("fault", 0))
+    case.trial_count += 2 * trials
+    case.register([(REG_FAULT_EN, CAUSE_MASK)])
+    case.idle(20)
+
+    # A port-domain reset in mid-traffic keeps cause 9 and its enable
+    start = case.slot
+    bank = next_bank()
+    case.line(case.random_pixels(), 50, period=485)
+    case.line(case.random_pixels(), 51, period=485, packets=[(0, register_packet([(REG_SOFT_RST, RST_PORT)]))])
+    held_clear_slot = case.slot + 1 + DATA_SYMBOLS + 45
+    case.line(case.random_pixels(), 52, packets=[(40, register_packet([(REG_FAULT_CLR, 1 << CAUSE_CORRECTABLE)]))])
+    at(start + 470, lambda: case.flip(2, bank, 10, 20), lambda: case.guard("fault"))
+    at(start + 485 + 100, lambda: case.expect_fault(1, SETTLE_NS), lambda: case.guard("fault", 1))
+    at(held_clear_slot, lambda: case.guard("fault"), lambda: case.expect_fault(0, SETTLE_NS), lambda: case.guard("fault", 0))
+
+    # and the line written by the end of the reset starts at once, its first read setting the
+    # cause again
+    case.line(case.random_pixels(), 53, period=485)
+    start = case.slot
+    bank = next_bank()
+    case.line(case.random_pixels(), 54, period=485, packets=[(0, register_packet([(REG_SOFT_RST, RST_PORT)]))])
+    case.line(case.random_pixels(), 55)
+    at(start + 420, lambda: case.flip(3, bank, 0, 9))
+    at(start + 1 + DATA_SYMBOLS, lambda: case.guard("fault"), lambda: case.expect_fault(1, SETTLE_NS))
+    end_slot = case.slot
+    case.register([(REG_FAULT_CLR, CAUSE_MASK)])
+    case.idle(700)
+    at(end_slot, lambda: case.expect_fault(0, SETTLE_NS), lambda: case.guard("fault", 0))
+
+    release(case, guard=False)
+    case.guard("lock", 1)
+    for slot, actions in sorted(steps, key=lambda step: step[0]):
+        case.at(slot)
+        for action in actions:
+            action()
+    case.sweep(first, first + trials - 1)
+    case.sweep(first + trials, first + 2 * trials - 1)
+    for number in range(trials):
+        case.agree(first + number, first + trials + number)
+    case.end()
+    return case
+
+
+BUILDERS = [workload, framing, registers, queue, port_timing, standby, clock_loss, standby_config, resets, sweeps, errors, hazards,
+            corrected]
 
 
 def main(names):

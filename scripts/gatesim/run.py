@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import shutil
@@ -16,15 +17,24 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 STDCELL = FLOW_HOME / "platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v"
 IO = PDK / "sg13g2_io/verilog/sg13g2_io.v"
 SRAM_CORE = PDK / "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-SRAM = [PDK / "sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v", SRAM_CORE]
 
 # the bench's own model of the SRAM macro, which flips stored bits on request, around the kit's core
 SRAM_MODEL = ["tb/sram_fault_pkg.sv", "tb/lbuf_sram_model.sv"]
 
-# Longest first, so that three workers end close together. port_timing is the
-# only run in test mode, where the root clock mux and the scan outputs act.
-RUNS = [("resets", "random"), ("standby", "random"), ("workload", "random"),
-        ("workload", "ones"), ("port_timing", "random"), ("registers", "random")]
+
+def bench_runs(source):
+    """Every run of the testbench, as design.json lists them, from a random
+    start, and the workload once more from all ones."""
+    design = json.loads((source / "design.json").read_text())
+    runs = []
+    for line in design["bench"]["plusargs"]:
+        words = line.split()
+        if not words or not words[0].startswith("+test="):
+            raise Failure(f"design.json: bench run {line!r} does not start with +test=")
+        runs.append(("+".join([words[0][len("+test="):]] + [word.lstrip("+") for word in words[1:]]), "random"))
+    if not runs:
+        raise Failure("design.json lists no bench runs")
+    return runs + [("workload", "ones")]
 
 
 # failure lines printed for a run that is meant to fail
@@ -72,11 +82,11 @@ def cell_models(work):
     return [cells, work / "sg13g2_io.v"]
 
 
-def build(netlist, work, jobs, timeout, source, sram_model):
+def build(netlist, work, jobs, timeout, source):
     if shutil.which("verilator") is None:
         raise Failure("verilator not found")
     bench = [source / "tb/rx_link_pkg.sv", source / "tb/rx_afe_model.sv"]
-    sram = [source / name for name in SRAM_MODEL] + [SRAM_CORE] if sram_model else SRAM
+    sram = [source / name for name in SRAM_MODEL] + [SRAM_CORE]
     top = source / "tb/rumba_rx_tb.sv"
     for path in [*netlist, STDCELL, IO, *sram, *bench, top]:
         if not Path(path).is_file():
@@ -157,7 +167,6 @@ def main():
                         help="netlist, or the RTL files in compile order")
     parser.add_argument("--work", default=str(ROOT / "build/gatefinal"))
     parser.add_argument("--src", default=str(ROOT), help="root of the testbench, its models and its cases")
-    parser.add_argument("--sram-model", action="store_true", help="the testbench's SRAM model in place of the kit's")
     parser.add_argument("--runs", nargs="+", help="runs as TEST[+PLUSARG...][:START], START random or ones")
     parser.add_argument("--extra-runs", nargs="+", default=[], help="runs added to the list, as for --runs")
     parser.add_argument("--expect-fail", action="store_true", help="pass only when every run is failed by the testbench")
@@ -167,7 +176,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
     args = parser.parse_args()
 
-    runs = [tuple(run.split(":")) if ":" in run else (run, "random") for run in args.runs] if args.runs else RUNS
+    source = Path(args.src).absolute()
+    runs = [tuple(run.split(":")) if ":" in run else (run, "random") for run in args.runs] if args.runs else bench_runs(source)
     runs = runs + [tuple(run.split(":")) if ":" in run else (run, "random") for run in args.extra_runs]
     for test, start in runs:
         if start not in ("random", "ones"):
@@ -177,7 +187,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     started = time.monotonic()
     netlist = [Path(name).absolute() for name in args.netlist]
-    binary, build_seconds = build(netlist, work, args.jobs, 2400, Path(args.src).absolute(), args.sram_model)
+    binary, build_seconds = build(netlist, work, args.jobs, 2400, source)
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda item: simulate(binary, work, *item[1], args.seed + item[0], args.timeout,

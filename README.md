@@ -17,6 +17,11 @@ spares that the change of 1.2 uses in dark red and its 135 rerouted nets in mage
 Status
 ------
 
+Main is being prepared for release 2.0, a new base with all layers that draws less power in both
+states. Fault cause 9 is in the RTL from now on, and the testbench of 1.2 (with its SRAM model
+and its fault package) is the project's testbench. Until a 2.0 run of record exists, the figures
+below are those of release 1.2.
+
 The chip is not signed off. The latest release is 1.2 (commit d646b80, tag `1.2`), the chip of 1.1 with fault
 cause 9, the correctable memory error, made as a metal-only change on the spare cells of 1.1.
 Release 1.1 (commit 3b7fa03, tag `1.1`) added the spare cells to the base layers of release 1.0
@@ -73,29 +78,33 @@ configurations, and quoted in `signoff/pending`, and the own check that stands i
 Release 1.2
 -----------
 
-Release 1.2 is the annotated tag `1.2` on commit d646b80. It is the chip of 1.1 with fault cause 9, the correctable
-memory error (*Rumba-RX interface*, Correctable memory errors), made in the signal metal and via
-layers (Metal1 to Metal5 and Via1 to Via4) on the spare cells; *Rumba-RX integration notes*,
-Release 1.2 change, gives the changed masks and the spares left. The released `rtl/`, `model/`,
-`tb/`, cases and constraints are those of 1.1; the change is kept as patches under `eco/`. Its
-commit holds the same sources, flow, scripts and `signoff` configurations as commit d3a771f, the
-commit of the run of record; the commits between them change only `README.md`, `doc/`, `runs/`
-and `signoff/pending`.
+Release 1.2 is the annotated tag `1.2` on commit d646b80. It is the chip of 1.1 with fault cause 9,
+the correctable memory error (*Rumba-RX interface*, Correctable memory errors), made in the signal
+metal and via layers (Metal1 to Metal5 and Via1 to Via4) on the spare cells; *Rumba-RX
+integration notes*, Release 1.2 change, gives the changed masks and the spares left. At that
+commit the released `rtl/`, `model/`, `tb/`, cases and constraints are those of 1.1, and the
+change is kept as patches under `eco/` with its connection table and its own sign-off
+configuration, `signoff/rumba_rx_eco1.toml`. Its commit holds the same sources, flow, scripts and
+`signoff` configurations as commit d3a771f, the commit of the run of record; the commits between
+them change only `README.md`, `doc/`, `runs/` and `signoff/pending`.
 
-| target | what it does |
-|---|---|
-| `make eco-src` | applies `eco/*.patch` to a copy of the sources in `build/eco1/src` |
-| `make eco-test-released` | runs the new case on the released RTL, and passes only if that run fails |
-| `make eco-synth` | synthesizes the patched copy, for the equivalence check |
-| `make eco-1` | connects the spares of `eco/connections.csv` on the final database of 1.1, routes only the 135 changed nets, checks that no cell and no other wire changed, writes the final report, GDS, seal ring and fill, and compares the base layers with the 1.1 GDS by XOR |
-| `make eco1-start-check` | compares the rebuilt 1.1 netlist and SPEF with the 1.1 hand-off manifest |
-| `make eco1-checks` | the own checks on the change's final database, with the used spares and the new case |
-| `make eco1-hold-path` | the worst hold path of 1.1 on the start and on the change |
-| `make eco1-signoff` | `make eco-1`, then the change's sign-off beside its own checks and `make eco-test-released` |
+Release 1.2 is rebuilt at its own commit, in a clone of its own with an empty build folder:
 
-`signoff/rumba_rx_eco1.toml` signs off the change, with the same locked limits, the patched copy
-as its design, a `[frozen]` table and goals of no added, removed, moved or resized cell and at most
-135 rerouted nets. `make ci` also runs its lock, design and bench checks on the patched copy.
+    git checkout d646b80
+    make gds NUM_CORES=8 && make eco NUM_CORES=8
+    make finish RESULTS=build/flow/results/ihp-sg13g2/rumba_rx/eco && make eco-1 NUM_CORES=8
+
+`make signoff` at that commit does the same and signs off both configurations. Its `signoff` lock
+check fails against today's locked testbench, which d646b80 keeps as a patch, so a rebuild of 1.2
+is judged by the sums of its hand-off, kept in `releases/rumba_rx_1.2.tsv`. From this checkout,
+with the rebuilt clone at `CLONE`:
+
+    make release-check CHECK_RELEASE=1.2 \
+      CHECK_NETLIST=CLONE/build/eco1/flow/results/ihp-sg13g2/rumba_rx/eco1/6_final.v \
+      CHECK_PARASITICS=CLONE/build/signoff/rumba_rx_eco1/parasitics
+
+The netlist and the sign-off SPEF of the three corners must carry the sums of the 1.2 hand-off.
+The GDS is not compared, because it differs in bytes between runs of the same flow.
 
 - Run of record: *Run of record at d3a771f (release 1.2)*, `make signoff NUM_CORES=8
   SIGNOFF_JOBS=6` in a fresh clone, 117 minutes.
@@ -106,10 +115,8 @@ as its design, a `[frozen]` table and goals of no added, removed, moved or resiz
   that run beside clock wires of 1.1, traced in the run record; hold at fast +0.0035 ns (+0.0015),
   the 1.1 hold path +0.0183 ns (+0.0015); 13.3 mm more wire; no cell changed.
 - The new case `corrected` fails on the 1.1 RTL and passes at RTL and on the routed netlist.
-- Open rows in `signoff/pending`: the four `tool:` rows under each configuration, `clock_tree`
-  and `antenna_strict`, as in 1.1.
-- Hand-off: `make handoff` writes the views of 1.2; `runs/signoff.csv` holds the figures of both
-  configurations.
+- Hand-off: `releases/rumba_rx_1.2.tsv` holds the sums of the views of 1.2, and
+  `releases/rumba_rx_1.1.tsv` those of 1.1.
 
 Release 1.1
 -----------
@@ -174,15 +181,15 @@ Layout of the repository
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rumba_rx.sv` is the top with the pad ring |
-| `tb/` | testbench and the receiver macro's behavioural model |
+| `tb/` | testbench, the receiver macro's behavioural model and the SRAM model with its fault package |
 | `model/` | Python reference model and the case generator |
 | `tests/cases/` | generated test inputs and expected port bursts |
 | `views/` | receiver macro LEF, Liberty at three corners, their generators and an arc check |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration, the project's hooks, the ECO stage, seal ring and fill, pad table |
 | `scripts/` | own checks: floorplan, layers, placed design, reset, phase loop, scan shift, macro timing, clock tree, power, gate-level runs; spare table, worst paths, hold cells |
-| `eco/` | release 1.2 change: patches of the sources, the spare connection table, the 1.1 hand-off manifest |
-| `signoff/` | `signoff` configurations of the chip and of the 1.2 change, locked limits and open items |
+| `releases/` | hand-off manifests of the released chips |
+| `signoff/` | `signoff` configuration of the chip, locked limits and open items |
 | `doc/` | specification, implementation plan, design review, macro views, integration notes, pad table |
 | `runs/` | run table, run records, layout pictures |
 
@@ -201,20 +208,16 @@ Test command
 
 It runs the model's self-test and checks that the generated cases and the pad table document
 are current, then `signoff run signoff/rumba_rx.toml --only lock,design,bench,coverage,mutants`,
-the same for the patched copy of release 1.2 (its model self-test, its cases and
-`signoff run signoff/rumba_rx_eco1.toml --only lock,design,bench`),
 the flow through global placement with the placed-design check (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on
 the placed database and the floorplan check. `.ci/run` installs what it needs and calls it. On
 this machine a clean clone takes about 10 minutes.
 
-`make signoff` rebuilds releases 1.1 and 1.2 from a clean checkout: the flow to GDS, `make eco`
-and `make finish` give the chip of 1.1. Then three things run side by side: `signoff run` of 1.1,
-`make final-checks`, which runs the own checks on its final database (`reset-x-final`,
-`phase-loop-final`, `scan-shift`, `macro-timing`, `check-floorplan`, `check-layers`,
-`clock-tree`, `power`, `ir`, `gatesim-final`, `antenna-strict`, `spares`), and `make
-eco1-signoff`, the change of 1.2 with its own sign-off and checks. Last come `make
-eco1-start-check`, `make hold-buffers`, `make eco1-hold-path`, `make handoff`, which collects the
-hand-off views of 1.2 into `build/handoff` (*Rumba-RX integration notes*, Hand-off views), and
-`make worst-paths`. The run of record of 1.2 took 117 minutes on 8 cores; the two DRC runs, 58
-minutes each, overlap.
+`make signoff` rebuilds the chip from a clean checkout: the flow to GDS, `make eco` and `make
+finish`. Then `signoff run` and `make final-checks` run side by side; the latter runs the own
+checks on the final database (`reset-x-final`, `phase-loop-final`, `scan-shift`,
+`macro-timing`, `check-floorplan`, `check-layers`, `clock-tree`, `power`, `ir`,
+`gatesim-final`, `antenna-strict`, `spares`). Last come `make hold-buffers`, `make handoff`,
+which collects the hand-off views into `build/handoff` (*Rumba-RX integration notes*, Hand-off
+views), and `make worst-paths`. `make gatesim-final` runs every run of the testbench, as
+`design.json` lists them, on the routed netlist with the testbench's SRAM model.
