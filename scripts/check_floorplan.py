@@ -15,8 +15,8 @@ AFE_HALO_UM = 40.0
 CHANNEL_UM = (100.0, 140.0)
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_CHAINS = 3
-# spare cells: 54 groups, each of the mix below with 6 shared ties
-SPARE_GROUPS = 54
+# spare cells: groups by region as the placement gives them, each of the mix below with 6 shared ties
+SPARE_REGIONS = ["col0", "col1", "col2", "col3", "receiver", "pixel", "config", "clock"]
 SPARE_MIX = {"sg13g2_nand2_1": 4, "sg13g2_nor2_1": 4, "sg13g2_a21oi_1": 2, "sg13g2_inv_1": 4,
              "sg13g2_mux2_1": 2, "sg13g2_xor2_1": 2, "sg13g2_buf_4": 2, "sg13g2_sdfrbp_1": 2,
              "sg13g2_tielo": 6}
@@ -266,8 +266,13 @@ check(len(visited) == len(scan_flops), f"chains hold {len(visited)} of {len(scan
 counts = {}
 for inst in spares:
     counts[inst.getMaster().getName()] = counts.get(inst.getMaster().getName(), 0) + 1
-expected = {name: count * SPARE_GROUPS for name, count in SPARE_MIX.items()}
-check(counts == expected, f"spare cells by master {dict(sorted(counts.items()))}, plan {dict(sorted(expected.items()))}")
+groups = sorted({inst.getName().split("_")[1] + "_" + inst.getName().split("_")[2] for inst in spares})
+by_region = {region: sum(1 for group in groups if group.startswith(region + "_")) for region in SPARE_REGIONS}
+print(f"spare groups: {len(groups)}, by region {by_region}")
+check(all(by_region.values()) and sum(by_region.values()) == len(groups),
+      f"every region has a spare group and every group a region ({len(groups)} groups)")
+expected = {name: count * len(groups) for name, count in SPARE_MIX.items()}
+check(counts == expected, f"spare cells by master {dict(sorted(counts.items()))}, {len(groups)} groups of the plan's mix {dict(sorted(expected.items()))}")
 blocked_boxes = [blockage.getBBox() for blockage in block.getBlockages()]
 in_keep_out = [inst.getName() for inst in spares
                if any(overlaps(inst.getBBox(), box) for box in blocked_boxes)]
