@@ -31,6 +31,10 @@ STANDBY_ENTRY_NS = 2000.0
 STANDBY_EXIT_NS = 500.0
 STANDBY_SHORTEST_NS = 10000.0
 
+# lane 0's framed symbol, with the error and control flags above the payload
+LANE0_SYMBOL = "sym"
+LANE0_SYMBOL_BITS = 26
+
 # every branch gate after the root must pass no edge in standby, on the netlist
 BRANCH_GATES = ["lane1", "lane2", "lane3", "pix", "wr", "col0", "col1", "col2", "col3", "port"]
 
@@ -95,12 +99,23 @@ def mark_done(stamp, key):
 WINDOW_PATTERN = re.compile(r"(localparam\s+int\s+CDR_WINDOW_UI\s*=\s*)(\d+)(\s*;)")
 
 
+PACKAGE = os.path.join(ROOT, "rtl", "rumba_pkg.sv")
+
+
 def repository_window():
-    package = os.path.join(ROOT, "rtl", "rumba_pkg.sv")
-    found = WINDOW_PATTERN.search(open(package).read())
+    found = WINDOW_PATTERN.search(open(PACKAGE).read())
     if not found:
-        raise CheckError("CDR_WINDOW_UI not found in %s" % package)
+        raise CheckError("CDR_WINDOW_UI not found in %s" % PACKAGE)
     return int(found.group(2))
+
+
+def train_symbol():
+    text = open(PACKAGE).read()
+    code = re.search(r"CODE_TRAIN\s*=\s*8'h([0-9A-Fa-f]{2})\s*;", text)
+    argument = re.search(r"ARG_TRAIN\s*=\s*16'h([0-9A-Fa-f]{4})\s*;", text)
+    if not code or not argument:
+        raise CheckError("CODE_TRAIN or ARG_TRAIN not found in %s" % PACKAGE)
+    return (1 << 24) | (int(code.group(1), 16) << 16) | int(argument.group(1), 16)
 
 
 def design_sources(build, window):
@@ -338,6 +353,104 @@ def parse_window(text):
     return start, end
 
 
+# The sub-window is the longest stretch of the standby dump in which lock is high and lane 0's
+# framed symbol (sym[25:0]) holds TRAIN. It starts at the first TRAIN symbol after the last line
+# or IDLE symbol, late by the latency of lane 0's CDR and framer.
+def train_only_window(vcd, window):
+    dut = SCOPE.split(".")
+    scope = []
+    timescale = None
+    lock = None
+    scalars = {}
+    vectors = {}
+    with open(vcd) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$timescale":
+                timescale = "".join(word for word in words[1:] if word != "$end")
+            elif words[0] == "$scope":
+                scope.append(words[2])
+            elif words[0] == "$upscope":
+                scope.pop()
+            elif words[0] == "$var" and scope == dut:
+                width, ident, name = int(words[2]), words[3], words[4]
+                bit = re.fullmatch(r"%s\[(\d+)\]" % LANE0_SYMBOL, name)
+                if name == "lock" and width == 1:
+                    lock = ident
+                elif bit and width == 1 and int(bit.group(1)) < LANE0_SYMBOL_BITS:
+                    scalars.setdefault(ident, []).append(int(bit.group(1)))
+                elif name == LANE0_SYMBOL and len(words) > 6 and words[5] == "[%d:0]" % (width - 1):
+                    vectors[ident] = width
+            elif words[0] == "$enddefinitions":
+                break
+        if timescale != "1ps":
+            raise CheckError("%s has a timescale of %s, not 1ps" % (vcd, timescale))
+        named = {index for indices in scalars.values() for index in indices}
+        if lock is None or (len(named) < LANE0_SYMBOL_BITS and not vectors):
+            raise CheckError("%s holds no lock or no lane 0 symbol %s[%d:0]"
+                             % (vcd, LANE0_SYMBOL, LANE0_SYMBOL_BITS - 1))
+
+        train = train_symbol()
+        symbol = [None] * LANE0_SYMBOL_BITS
+        level = None
+        stretches = []
+        since = None
+        now = None
+        changed = False
+
+        def settle():
+            nonlocal since
+            known = level == "1" and all(bit in ("0", "1") for bit in symbol)
+            on_train = known and int("".join(reversed(symbol)), 2) == train
+            if on_train and since is None:
+                since = now
+            elif not on_train and since is not None:
+                stretches.append((since, now))
+                since = None
+
+        for line in handle:
+            head = line[0]
+            if head == "#":
+                if changed:
+                    settle()
+                    changed = False
+                now = int(line[1:]) / 1000.0
+            elif head in "01xzXZ":
+                ident = line[1:].strip()
+                if ident == lock:
+                    level = head
+                    changed = True
+                for index in scalars.get(ident, []):
+                    symbol[index] = head
+                    changed = True
+            elif head in "bB":
+                value, ident = line[1:].split()
+                if ident in vectors:
+                    width = vectors[ident]
+                    value = value.rjust(width, value[0] if value[0] in "xXzZ" else "0")
+                    symbol = [value[width - 1 - index] for index in range(LANE0_SYMBOL_BITS)]
+                    changed = True
+    if now is None:
+        raise CheckError("no value changes in %s" % vcd)
+    if changed:
+        settle()
+    start, end = window
+    if since is not None:
+        stretches.append((since, end))
+
+    stretches = [(min(last, end) - max(first, start), max(first, start), min(last, end))
+                 for first, last in stretches]
+    if not stretches:
+        raise CheckError("lane 0 never carries TRAIN only in the standby window %.1f to %.1f ns" % (start, end))
+    length, first, last = max(stretches)
+    if length < STANDBY_SHORTEST_NS:
+        raise CheckError("lane 0 carries TRAIN only for %.1f us at most in the standby window %.1f to %.1f ns, "
+                         "%.0f us are needed" % (length / 1000.0, start, end, STANDBY_SHORTEST_NS / 1000.0))
+    return first, last
+
+
 def gated_clock_edges(vcd):
     """Edges of the gated branch clocks in an RTL dump, by name and bit."""
     scope = []
@@ -454,6 +567,7 @@ def measure(name, build, binary, test, window, synth):
                             100 * FLOP_COVERAGE_MIN))
     result["coverage"] = coverage
     result["window"] = window
+    result["dump"] = vcd
     return result
 
 
@@ -637,6 +751,7 @@ def measure_netlist(name, build, binary, test, window, netlist, spef, odb):
         raise CheckError("%s: %d nets take X or Z in the window" % (name, coverage["unknown_nets"]))
     result["coverage"] = coverage
     result["window"] = window
+    result["dump"] = vcd
     result["transitions"] = read_transitions(table)
     result["domains"] = domain_power(cells, result)
     return result
@@ -845,12 +960,22 @@ def print_domains(name, result, test):
     print("%-18s %7d %39s" % ("SRAM", count, milliwatts(power)))
 
 
-def print_summary(title, full, standby, ratio, netlist=None, standby_test="standby"):
+def print_ratios(full, standbys):
+    print()
+    for name, result in standbys:
+        print("%s %s mW of full load %s mW: %.1f%% (limit %.0f%%)"
+              % (name, milliwatts(result["stdcell"]), milliwatts(full["stdcell"]),
+                 100 * result["stdcell"] / full["stdcell"], 100 * STANDBY_LIMIT))
+
+
+def print_summary(title, full, standbys, netlist=None, standby_test="standby"):
+    standby = standbys[0][1]
     if netlist:
         print()
         print("%s, typical corner (1.20 V, 25 C)" % title)
         print_domains("full load", full, "workload")
-        print_domains("standby", standby, standby_test)
+        for name, result in standbys:
+            print_domains(name, result, standby_test)
         print()
         print("Logic cells go with the domain of the registers and SRAM ports they drive. Those")
         print("that drive several domains are listed as several, those that reach no register")
@@ -865,9 +990,7 @@ def print_summary(title, full, standby, ratio, netlist=None, standby_test="stand
         print("Liberty gives it a placeholder of %s mW at full load and %s mW in standby, which is"
               % (milliwatts(receiver[0]), milliwatts(receiver[1])))
         print("no estimate of the analog front end.")
-        print()
-        print("standby %s mW of full load %s mW: %.1f%% (limit %.0f%%)"
-              % (milliwatts(standby["stdcell"]), milliwatts(full["stdcell"]), 100 * ratio, 100 * STANDBY_LIMIT))
+        print_ratios(full, standbys)
         return
 
     units = sorted({unit for kind, unit in full["units"] if kind == "stdcell"},
@@ -876,25 +999,28 @@ def print_summary(title, full, standby, ratio, netlist=None, standby_test="stand
     print()
     print("%s, typical corner, standard cells only" % title)
     print()
-    print("%-12s %7s %11s %11s" % ("unit", "cells", "full mW", "standby mW"))
+    train = standbys[1][1]
+    print("%-12s %7s %11s %11s %11s" % ("unit", "cells", "full mW", "standby mW", "TRAIN mW"))
     for unit in units:
         cells = full["units"][("stdcell", unit)][0]
         marker = " *" if unit in always_on_units else ""
-        print("%-12s %7d %11s %11s%s" % (unit, cells, milliwatts(full["units"][("stdcell", unit)][4]),
-                                        milliwatts(standby["units"][("stdcell", unit)][4]), marker))
+        print("%-12s %7d %11s %11s %11s%s" % (unit, cells, milliwatts(full["units"][("stdcell", unit)][4]),
+                                              milliwatts(standby["units"][("stdcell", unit)][4]),
+                                              milliwatts(train["units"][("stdcell", unit)][4]), marker))
     total_cells = sum(full["units"][("stdcell", unit)][0] for unit in units)
     always_on = sum(full["units"][("stdcell", unit)][0] for unit in units if unit in always_on_units)
-    print("%-12s %7d %11s %11s" % ("total", total_cells, milliwatts(full["stdcell"]),
-                                   milliwatts(standby["stdcell"])))
+    print("%-12s %7d %11s %11s %11s" % ("total", total_cells, milliwatts(full["stdcell"]),
+                                        milliwatts(standby["stdcell"]), milliwatts(train["stdcell"])))
     physical = [(kind, unit) for kind, unit in full["units"] if kind == "physical"]
     if physical:
-        print("%-12s %7d %11s %11s  (fill, decap, antenna and ring filler cells, not counted)"
+        print("%-12s %7d %11s %11s %11s  (fill, decap, antenna and ring filler cells, not counted)"
               % ("physical", sum(full["units"][key][0] for key in physical),
                  milliwatts(sum(full["units"][key][4] for key in physical)),
-                 milliwatts(sum(standby["units"][key][4] for key in physical))))
+                 milliwatts(sum(standby["units"][key][4] for key in physical)),
+                 milliwatts(sum(train["units"][key][4] for key in physical))))
     print()
     print("always-on cells (*): %d of %d, %.1f%%" % (always_on, total_cells, 100.0 * always_on / total_cells))
-    for name, result in (("full load", full), ("standby", standby)):
+    for name, result in [("full load", full)] + standbys:
         groups = result["groups"]
         coverage = result["coverage"]
         if netlist:
@@ -911,9 +1037,7 @@ def print_summary(title, full, standby, ratio, netlist=None, standby_test="stand
     else:
         print("The clock network is ideal: the clock gates, the root mux and the load of every clock")
         print("pin are in these figures, the buffers of the clock tree are not.")
-    print()
-    print("standby %s mW of full load %s mW: %.1f%% (limit %.0f%%)"
-          % (milliwatts(standby["stdcell"]), milliwatts(full["stdcell"]), 100 * ratio, 100 * STANDBY_LIMIT))
+    print_ratios(full, standbys)
 
 
 def main():
@@ -989,22 +1113,36 @@ def main():
         if edges:
             problems.append("the standby window is not standby, gated clocks toggle (%s)"
                             % ", ".join("%s %d edges" % item for item in sorted(edges.items())))
+
+        # standby with lane 0 on TRAIN only
+        train_window = train_only_window(standby["dump"], standby_window_ns)
+        log("lane 0 carries TRAIN only from %.1f to %.1f ns" % train_window)
+        if options.netlist:
+            train = measure_netlist("standby_train", build, binary, options.standby_test, train_window,
+                                    netlist, spef, odb)
+        else:
+            train = measure("standby_train", build, binary, options.standby_test, train_window, synth)
     except (CheckError, OSError, ValueError) as error:
+        for problem in problems:
+            log("FAIL: %s" % problem)
         log("FAIL: %s" % error)
         return 1
 
     if full["stdcell"] <= 0.0:
         log("FAIL: full-load power is zero")
         return 1
-    ratio = standby["stdcell"] / full["stdcell"]
-    print_summary(title, full, standby, ratio, options.netlist, options.standby_test)
-    if ratio > STANDBY_LIMIT:
-        problems.append("standby is %.1f%% of full load, above %.0f%%" % (100 * ratio, 100 * STANDBY_LIMIT))
+    standbys = [("standby", standby), ("standby on TRAIN only", train)]
+    print_summary(title, full, standbys, options.netlist, options.standby_test)
+    ratios = [(name, result["stdcell"] / full["stdcell"]) for name, result in standbys]
+    for name, ratio in ratios:
+        if ratio > STANDBY_LIMIT:
+            problems.append("%s is %.1f%% of full load, above %.0f%%" % (name, 100 * ratio, 100 * STANDBY_LIMIT))
     for problem in problems:
         log("FAIL: %s" % problem)
     if problems:
         return 1
-    log("PASS: standby is %.1f%% of full load" % (100 * ratio))
+    log("PASS: standby is %.1f%% of full load, %.1f%% with lane 0 on TRAIN only"
+        % (100 * ratios[0][1], 100 * ratios[1][1]))
     return 0
 
 
