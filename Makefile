@@ -248,6 +248,17 @@ power:
 	  $(if $(POWER_STAGE),--netlist $(RESULTS)/$(POWER_STAGE).v --odb $(RESULTS)/$(POWER_STAGE).odb \
 	    --spef $(RESULTS)/$(POWER_STAGE).spef)
 
+# standard-cell power by class, clock domain and unit, with the power check's
+# activity of the same stage
+BREAKDOWN_STAGE = $(or $(POWER_STAGE),6_final)
+BREAKDOWN_OUT ?=
+
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power/breakdown.py --work $(POWER_WORK) --netlist $(RESULTS)/$(BREAKDOWN_STAGE).v \
+	  --odb $(RESULTS)/$(BREAKDOWN_STAGE).odb --spef $(RESULTS)/$(BREAKDOWN_STAGE).spef \
+	  $(if $(BREAKDOWN_OUT),--out $(BREAKDOWN_OUT))
+
 # clock insertion and skew by clock and sink kind, and clock net fanout, on
 # routed parasitics at the slow and fast corners
 CLOCK_STAGE ?= 6_final

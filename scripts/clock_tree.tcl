@@ -12,8 +12,19 @@ foreach lib $::env(CLOCK_LIBS) {
   read_liberty $lib
 }
 read_db $::env(CLOCK_ODB)
-read_spef $::env(CLOCK_SPEF)
+
+# A tree that is not yet routed is judged on placement estimates with
+# CLOCK_SPEF=placement, a working figure for comparing trees.
+set estimated [expr { $::env(CLOCK_SPEF) eq "placement" }]
+if { $estimated } {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+} else {
+  read_spef $::env(CLOCK_SPEF)
+}
 read_sdc $::env(CLOCK_SDC)
+if { $estimated } {
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 set root [get_pins u_afe/clk_out]
 
@@ -225,7 +236,9 @@ puts "clock nets without parasitics: $unannotated_clock"
 if { $nets == 0 } {
   lappend failures "no clock net found"
 }
-if { $unannotated_clock > 0 } {
+if { $estimated } {
+  puts "clock tree parasitics estimated from placement"
+} elseif { $unannotated_clock > 0 } {
   lappend failures "$unannotated_clock clock nets have no parasitics in $::env(CLOCK_SPEF)"
 }
 
