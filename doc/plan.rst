@@ -392,6 +392,161 @@ Standby and full-load power are measured on the final netlist with the testbench
 (``test=standby`` and ``test=workload``). The measured figures and the always-on cell count are kept
 in the run records.
 
+Power
+-----
+
+Release 2.0 is a new base with all layers, with the function of release 1.2 and less
+standard-cell power at full load and in standby. Power is measured as in 1.2. ``make power``
+simulates the routed netlist with the testbench's ``workload`` and ``standby`` runs, counts the
+activity of every net over each run's window, and reads it into OpenSTA at the typical corner
+(1.20 V, 25 C) with the flow's SPEF. Standby is also measured over the part of its window in which
+lane 0 carries TRAIN only, because the window starts while lane 0 still carries line and IDLE
+symbols. ``make power-breakdown`` divides the same figures by cell class, clock domain and unit.
+SRAM figures rest on the kit's Liberty and are estimates.
+
+.. list-table:: Targets of release 2.0
+   :header-rows: 1
+
+   * - figure
+     - 1.2
+     - 2.0 target
+   * - full-load standard-cell power, clock tree included
+     - 26.220 mW
+     - at most 23.60 mW
+   * - standby standard-cell power, whole window and TRAIN only
+     - 4.089 and 4.067 mW
+     - at most 3.68 mW each
+   * - standby of full load
+     - 15.6%
+     - at most 18%
+   * - clock insertion at slow, registers and SRAMs
+     - 3.41 ns
+     - at most 3 ns, none later than in 1.2
+
+Baseline
+~~~~~~~~
+
+The breakdown of the 1.2 final database follows (``make power-breakdown`` on the rebuild of commit
+d646b80, *Power analysis of release 1.2*). A clock buffer whose direct loads include a register or
+SRAM clock pin is a leaf buffer, any other clock buffer a trunk buffer. Clock wires carry the share
+of each clock net's switching power that belongs to its wire capacitance. Register clock pins carry
+each register's internal power with only the clocks toggling, and the pin share of the clock nets'
+switching power at register clock pins.
+
+.. csv-table:: Standard-cell power of release 1.2, mW
+   :header: class, cells, full load, standby
+
+   root mux and root driver, 2, 0.023, 0.023
+   trunk buffers, 689, 5.833, 0.603
+   branch gates, 10, 0.048, 0.026
+   register gates, 200, 0.527, 0.054
+   leaf buffers, 823, 4.406, 0.728
+   clock wires, "1,575 nets", 2.158, 0.435
+   register clock pins, "4,564", 5.517, 1.069
+   register data, "4,564", 4.443, 0.684
+   hold and repair buffers, "4,816", 1.656, 0.180
+   combinational logic, "12,824", 1.609, 0.286
+   total, "23,928", 26.220, 4.089
+   "SRAMs (not in the total, OpenSTA)", 8, 1.181, 0.003
+
+The clock network, from the root mux to the register clock pins, draws 18.5 mW at full load (71%)
+and 2.9 mW in standby (72%). In standby, 3.76 mW are in ``clk_core`` and 0.15 mW in ``clk_ref``;
+lane 0's CDR and framer take 2.38 mW of it. The 20 largest consumers by instance and by net are
+clock buffers in both states, led by the ``clk_wr`` leaf at (1533, 1801) um at full load and by the
+``clk_core`` trunk buffers between the die centre and the branch gates in standby.
+
+Four findings set the measures.
+
+- Every one of the 1,512 clock buffers but a handful is an ``sg13g2_buf_16``. The tree builder is
+  given no buffer list, so it builds each tree level with its root buffer, the largest in the
+  library, and the post-tree script adds ``sg13g2_buf_16`` for the root, the fanout splits and the
+  forwarded-clock taps. A ``buf_16`` has 17 fF of input capacitance against 8.6 fF for a
+  ``buf_8``, and a leaf drives at most eight flops (23 fF) and some 100 fF of wire. Trunk and leaf
+  buffers take 10.2 mW at full load and 1.3 mW in standby.
+- The SRAM clocks run on every edge of their branch, while a write port is enabled on 9% of its
+  edges and a read port on 18% of its port clock edges (workload run). An idle edge costs the SRAM
+  nothing in the kit's Liberty, but the buffers that drive only SRAM clock pins take 0.79 mW.
+- Lane 0's window sums in ``u_cdr0`` (84 ungated registers a CDR) take new data on 13.6% of their
+  edges and draw 0.46 mW in standby. The sums are a pipeline of running totals with no enable in
+  the RTL, so they are not gated in 2.0. A moving sum with a delay line of counts would change the
+  CDR's structure and is left for a later release.
+- In standby, 42 stopped registers see toggling scan data from always-on registers ahead of them
+  in their chains, which costs 72 uW with the buffers on those links.
+
+OpenSTA counts an SRAM's access energy as if the memory enable and the write or read enable were
+independent pins, although one net drives both, and so squares the enable duty. The counted
+accesses of the workload run at the Liberty's 42.3 pJ a write and 36.0 pJ a read give 6.8 mW for the
+eight SRAMs at full load, against OpenSTA's 1.18 mW. Both figures are reported, and neither is in
+the standard-cell totals.
+
+Measures
+~~~~~~~~
+
+Each measure below keeps every cell in the function's service, and each clock gate has its test
+enable. The estimates come from the tree step run on one placed database of the 2.0 RTL, with
+placement parasitics and every clock gate open (*Power analysis of release 1.2*, Tree trials). Such
+a figure leaves out the routed wire and the real gate activity, so the full-load estimate scales the
+clock network's measured share of 1.2 (13.6 mW of clock cells and clock net switching) by the
+trial's relative change, and the standby estimate scales the ``clk_core`` and ``clk_ref`` part of
+it (1.8 mW) in the same way.
+
+.. list-table:: Power budget of release 2.0
+   :header-rows: 1
+   :widths: 8 42 12 12 26
+
+   * - id
+     - measure
+     - full load, estimate
+     - standby, estimate
+     - measured
+   * - P1
+     - Clock buffers sized to their loads. The tree builder takes ``sg13g2_buf_4`` and
+       ``sg13g2_buf_8`` with ``sg13g2_buf_8`` as the root buffer of each net, and builds no dummy
+       loads. The fanout splits use ``sg13g2_buf_8``. The root buffer after the mux, which drives
+       the wire back to the macro, stays ``sg13g2_buf_16``. In the trials the clock cells fell from
+       8.95 to 5.71 mW (-36%), insertion at slow stayed within 0.03 ns and hold endpoints after the
+       tree within 2% (1,338 against 1,318).
+     - -4.9 mW
+     - -0.65 mW
+     - run of record
+   * - P2
+     - SRAM clock gates. Each SRAM port's clock passes a ``sg13g2_slgcp_1`` enabled by that port's
+       memory enable (write enable on A, read enable on B), with its test enable on ``test_mode``.
+       The buffers that drive only SRAM clock pins then switch on the access cycles alone. The
+       sixteen gates draw about 3 uW each at full load.
+     - -0.3 mW
+     - 0
+     - run of record
+   * - P3
+     - Scan chains ordered within logic regions, with always-on registers together at one end of
+       each region's run, so that a stopped register's scan input does not toggle in standby.
+     - 0
+     - -0.07 mW
+     - run of record
+   * - total
+     -
+     - -5.2 mW (21.0 mW)
+     - -0.7 mW (3.37 mW)
+     -
+
+The standby ratio then comes to about 16%. The clock root and the branch gates are not moved. The
+tree trials with the root and gates beside ``clk_out`` (*Port registers, clock root and trunk
+rule*) doubled the hold endpoints, whose cells switch at full load, and P1 alone covers the power
+targets by the estimate above.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+In 1.2 the latest sinks are 3.34 ns (flops) and 3.41 ns (SRAMs) from ``u_afe/clk_out`` at slow
+after routing, against 2.26 ns on placement estimates in the trials, so routing adds about 1.1 ns
+(DR-13, ``clock_tree`` in ``signoff/pending``). P1 moves the placement figure by +0.03 ns on flops
+and -0.03 ns on SRAMs. The floor of about 3.3 ns from the die's geometry stands (*Port registers,
+clock root and trunk rule*), so the insertion target is expected to stay missed in 2.0 unless the
+trunk from the root to the branches is built by the flow with fewer, stronger stages on the upper
+signal layers. That trunk is the next attempt at DR-13 and is tried on the 2.0 database after the
+power measures, with its hold cells counted. The registers at the receiver's pins stay within 3 ns
+in every attempt.
+
 Spare cells
 -----------
 
