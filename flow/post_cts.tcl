@@ -61,7 +61,7 @@ puts "root buffer drives [llength $root_loads] clock pins"
 # At a buffer distance of 200 um the tree builder leaves a few subtree roots
 # driving 16 or 32 sinks, over Liberty's fanout limit of 8. Their loads are
 # halved by location until each group has at most 8, and every group gets a
-# buffer of its own at its centre.
+# buffer of its own at its centre, of the size the tree builder uses.
 proc split_by_location {loads} {
   if { [llength $loads] <= 8 } {
     return [list $loads]
@@ -99,7 +99,7 @@ foreach {net loads} $wide {
     incr split_count
     set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] }]
     set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group] }]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load $group { lindex $load 0 }] \
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group { lindex $load 0 }] \
       -location [list $x $y] -buffer_name clkbuf_split_$split_count -net_name clknet_split_$split_count
   }
   puts "clock net [$net getName] with [llength $loads] sinks split into [llength $groups] groups"
