@@ -93,6 +93,68 @@ eco:
 	$(ECO_ORFS) do-6_report do-gds
 	ls $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.v
 
+# patched copy of the sources for a functional change on the released chip
+# The released rtl/, model/, tb/ and cases stay as they are. The change is kept
+# as patches under eco/ and applied to a copy, whose design.json names the
+# copy's own files. Release 2.0 has no change yet, so eco/ holds no patch and no
+# connection table, and eco-1 stops at the missing table.
+ECO_SRC = build/eco1/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests doc design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 eco/design.py $(ECO_SRC)
+
+# functional change on the released chip, made in the metal and via layers
+# The patched copy is synthesized for the equivalence check. The change itself
+# starts from the released final database, connects spare cells as the
+# connection table says, routes only the changed nets and keeps every cell and
+# every other wire as it was, which eco_compare.py then checks.
+ECO1_WORK = $(CURDIR)/build/eco1/flow
+ECO1_RESULTS = $(ECO1_WORK)/results/ihp-sg13g2/rumba_rx/eco1
+ECO1_REPORTS = $(ECO1_WORK)/reports/ihp-sg13g2/rumba_rx/eco1
+ECO1_LOGS = $(ECO1_WORK)/logs/ihp-sg13g2/rumba_rx/eco1
+ECO1_SYNTH = $(ECO1_WORK)/results/ihp-sg13g2/rumba_rx/base/1_2_yosys.v
+ECO1_START ?= $(FINAL)/6_final.odb
+ECO1_VERILOG = $(ECO_SRC)/rtl/rumba_pkg.sv $(filter-out %/rumba_pkg.sv %/rx_afe.sv,$(wildcard $(ECO_SRC)/rtl/*.sv))
+ECO1_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(ECO1_WORK) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE)" \
+  GDS_ALLOW_EMPTY='$(GDS_EMPTY)'
+ECO1_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(BUILD)/objects/RM_IHPSG13_2P_512x32_c2_bm_bist_antenna.lef $(CURDIR)/views/rx_afe.lef \
+  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+
+.PHONY: eco-synth eco-1
+eco-synth: eco-src
+	TMPDIR=/tmp $(ECO1_ORFS) VERILOG_FILES="$(abspath $(ECO1_VERILOG))" synth
+
+eco-1: eco-synth
+	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
+	$(foreach step,edit route, \
+	  ECO1_STEP=$(step) ECO1_START=$(ECO1_START) ECO1_TABLE=eco/connections.csv ECO1_LEFS="$(ECO1_LEFS)" \
+	  ECO1_RESULTS=$(ECO1_RESULTS) ECO1_REPORTS=$(ECO1_REPORTS) NUM_CORES=$(NUM_CORES) \
+	  openroad -exit -no_splash -python flow/eco1.py > $(ECO1_LOGS)/6_0_eco1_$(step).log 2>&1 \
+	  || { tail -n 20 $(ECO1_LOGS)/6_0_eco1_$(step).log; exit 1; };)
+	grep -h "^eco1:" $(ECO1_LOGS)/6_0_eco1_edit.log $(ECO1_LOGS)/6_0_eco1_route.log
+	openroad -exit -no_splash -python scripts/eco_compare.py --start $(ECO1_START) \
+	  --result $(ECO1_RESULTS)/6_1_fill.odb --changed $(ECO1_REPORTS)/eco1_changed_nets.txt \
+	  > $(ECO1_REPORTS)/eco1_compare.txt 2>&1 || { tail -n 25 $(ECO1_REPORTS)/eco1_compare.txt; exit 1; }
+	grep "^cells\|^nets\|^eco_compare" $(ECO1_REPORTS)/eco1_compare.txt
+	cp $(dir $(ECO1_START))6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(dir $(ECO1_START))6_final.sdc $(ECO1_RESULTS)/6_final.sdc
+	cp $(ECO1_SYNTH) $(ECO1_RESULTS)/1_2_yosys.v
+	$(ECO1_ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
+	$(MAKE) finish RESULTS=$(ECO1_RESULTS) FINISH_WORK=$(CURDIR)/build/eco1/finish
+	$(MAKE) base-xor XOR_RELEASED=$(FINAL)/rumba_rx.gds XOR_CHANGED=$(ECO1_RESULTS)/rumba_rx.gds \
+	  XOR_OUT=$(ECO1_REPORTS)/base_xor.gds
+
 # chip abstract and timing views of the released chip's final database, one
 # session a corner, because with several corners loaded the fast view takes the
 # slow delays

@@ -55,16 +55,17 @@ again on every run. If a view is missing or empty, the target fails with the nam
 view and leaves no folder behind. ``make finish`` and the sign-off run must therefore have
 completed on the same database first.
 
-The released chip is release 1.2 by default: ``RELEASE_FINAL`` is the final folder of the change
-(``build/eco1/flow/results/ihp-sg13g2/rumba_rx/eco1``) and ``RELEASE_SIGNOFF`` its sign-off run
-(``build/signoff/rumba_rx_eco1``). ``RELEASE_FINAL=FINAL RELEASE_SIGNOFF=build/signoff/rumba_rx
-RELEASE_VARIANT=eco`` give the views of release 1.1 from the same build.
+The views are those of the chip that this checkout builds: ``RELEASE_FINAL`` is the ECO stage's
+final folder (``FINAL``, ``build/flow/results/ihp-sg13g2/rumba_rx/eco``) and ``RELEASE_SIGNOFF``
+its sign-off run (``build/signoff/rumba_rx``). Releases 1.1 and 1.2 are rebuilt at their own
+commits, and ``make release-check`` compares such a rebuild with the sums of its hand-off, kept in
+``releases/``.
 
 .. csv-table::
    :header: file, made by, copied from, use
 
    ``rumba_rx.gds``, ``make finish``, ``RELEASE_FINAL/rumba_rx.gds``, "layout with seal ring and fill, for mask data preparation"
-   ``rumba_rx.v``, ``make eco`` or ``make eco-1``, ``RELEASE_FINAL/6_final.v``, "routed netlist, for gate-level simulation and for timing with the SPEF"
+   ``rumba_rx.v``, ``make eco``, ``RELEASE_FINAL/6_final.v``, "routed netlist, for gate-level simulation and for timing with the SPEF"
    ``rumba_rx.lef``, ``make views``, "``rumba_rx.lef`` in the views folder", "abstract of the die with its pins and obstructions, for placing the chip as a block in a larger design"
    "``rumba_rx_slow.lib``, ``_typ.lib``, ``_fast.lib``", ``make views``, "the same names in the views folder", "timing model of the chip at each corner, for timing it as a block"
    "``rumba_rx_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``, ``_fast_1p32V_m40C.spef``", ``make signoff``, "``<corner>.spef`` in ``RELEASE_SIGNOFF/parasitics``", "parasitics of the routed netlist at each sign-off corner"
@@ -104,8 +105,8 @@ to that build, while ``HANDOFF`` and ``VIEWS_WORK`` keep their defaults in this 
 
 .. code-block:: sh
 
-   make handoff RELEASE_FINAL=<build>/eco1/flow/results/ihp-sg13g2/rumba_rx/eco1 \
-     RELEASE_SIGNOFF=<build>/signoff/rumba_rx_eco1
+   make handoff RELEASE_FINAL=<build>/flow/results/ihp-sg13g2/rumba_rx/eco \
+     RELEASE_SIGNOFF=<build>/signoff/rumba_rx
 
 Pad ring
 --------
@@ -352,7 +353,7 @@ errors), made on the spares in this way and not in the order above in every step
 - Antennas are mended by jumpers and by routing a net again alone. No diode is added.
 - The flow's final report and GDS follow in the variant ``eco1``, then ``make finish``, and ``make
   base-xor`` compares the base layers with the GDS of 1.1.
-- The change's sign-off configuration is ``signoff/rumba_rx_eco1.toml``.
+- The change's sign-off configuration was ``signoff/rumba_rx_eco1.toml``. The patches, the table and that configuration are kept at commit d646b80 and left main with release 2.0.
 
 Metal1 is among the changed masks of 1.2, together with Via1 to Via4 and Metal2 to Metal5, because a
 Via1 added on a spare pin or taken off a tie changes the Metal1 enclosure where it overhangs a
@@ -375,10 +376,29 @@ A board or module team that timed 1.1 can keep its budgets: the worst setup slac
 falls by 30 ps to +0.617 ns at slow and every column output stays within the budgets of Board-level
 timing.
 
-After 1.2, 1,139 of the 1,188 spare gates and flops remain, 102 of them flops, in all 54 groups
-(*Rumba-RX implementation plan*, Correctable-error change, lists the 49 in use). A later change
-starts from the final database of 1.2 and passes ``eco/connections.csv`` to ``make
-check-floorplan`` as ``SPARES_USED``, so that the spares in use are checked as connected.
+After 1.2, 1,139 of the 1,188 spare gates and flops remained in the base of 1.1, 102 of them flops,
+in all 54 groups (*Rumba-RX implementation plan*, Correctable-error change, lists the 49 in use).
+
+Changes on release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is a new base with all layers, in which cause 9 is part of the RTL. Its spare field is
+placed again by the rule of *Rumba-RX implementation plan*, Spare cells, on the 2.0 placement, so
+every spare is free. The method of 1.2 applies to the next change on 2.0 as follows.
+
+- The patches and the connection table go under ``eco/`` again, and ``make eco-src``, ``make
+  eco-synth`` and ``make eco-1`` (``flow/eco1.py``, ``scripts/eco_compare.py``, ``make
+  base-xor``) run on ``FINAL/6_final.odb`` of the 2.0 build. ``eco/`` holds neither yet, so
+  ``make eco-1`` stops at the missing table.
+- The start is judged against the 2.0 hand-off by ``make release-check CHECK_RELEASE=2.0`` once
+  its manifest is kept in ``releases/``.
+- The change needs a sign-off configuration of its own with a ``[frozen]`` table and its goals,
+  written after ``signoff/rumba_rx_eco1.toml`` of commit d646b80.
+- The rerouted clock leaves of 1.2 moved 1.1's clock timing by coupling, so a change on 2.0 routes
+  its clock leaves with a wider spacing to other clock nets (*Rumba-RX implementation plan*,
+  Correctable-error change, Hold and antennas).
+- The new SRAM clock gates of 2.0 sit on the SRAM clock pins, so a change that adds an SRAM access
+  path must also drive the gate's enable.
 
 Sign-off status
 ---------------
