@@ -369,6 +369,8 @@ signoff: gds
 	  $(MAKE) hold-buffers || status=1; \
 	  $(MAKE) handoff || status=1; \
 	  $(MAKE) worst-paths || status=1; \
+	  $(MAKE) chain-links || status=1; \
+	  $(MAKE) power-breakdown RESULTS=$(FINAL) POWER_STAGE=6_final || status=1; \
 	  exit $$status
 
 final-checks:
@@ -396,6 +398,20 @@ worst-paths:
 	  PATHS_REPORT=$(PATHS_REPORTS)/$(mode)_$(corner).rpt \
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/worst_paths.tcl > $(PATHS_REPORTS)/$(mode)_$(corner).log 2>&1 || exit 1;))
 	grep -h " slack " $(PATHS_REPORTS)/*.log
+
+# hold and setup slack of every scan chain link at the fast corner, with the
+# worst link and every link between logic regions, on the sign-off parasitics
+LINKS_REPORTS ?= $(CURDIR)/build/chain_links/$(RELEASE_VARIANT)
+
+.PHONY: chain-links
+chain-links:
+	mkdir -p $(LINKS_REPORTS)
+	$(foreach mode,func shift, \
+	  LINKS_MODE=$(mode) LINKS_CORNER=fast LINKS_LIBS="$(LIBS_fast)" LINKS_ODB=$(RELEASE_FINAL)/6_final.odb \
+	  LINKS_SPEF=$(RELEASE_SIGNOFF)/parasitics/$(filter fast_%,$(SIGNOFF_CORNERS)).spef LINKS_SDC=constraints/$(mode).sdc \
+	  LINKS_REPORT=$(LINKS_REPORTS)/$(mode)_fast.rpt \
+	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/chain_links.tcl > $(LINKS_REPORTS)/$(mode)_fast.log 2>&1 || exit 1;)
+	grep -h "^worst" $(LINKS_REPORTS)/*.log
 
 # a rebuilt release against its hand-off manifest under releases/
 # The netlist and the sign-off parasitics of the three corners must carry the

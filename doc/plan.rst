@@ -187,6 +187,26 @@ without lockup latches. Each chain starts on a toggle flop and ends on the data 
 pin that its scan-out mux drives, so that both chain ends are port registers on the port clock's
 balance point.
 
+From release 2.0 the chains are ordered by logic region (section Spare cells gives the regions), so
+that a chain link joins two regions only where the chain moves on to its next region. With three
+chains, eight regions, four toggle flops at the heads and the receiver split between two chains,
+nine such links are needed, and the plan below has exactly nine. Within a region the always-on
+units' flops come first, and a stopped register then seldom takes a toggling scan input in
+standby.
+
+.. csv-table::
+   :header: chain, head, regions in order
+
+   0, "toggle flops of ports 0 and 3", "port 3, pixel path, configuration, port 0"
+   1, toggle flop of port 1, "clock and reset (reference flops first), receiver, port 1"
+   2, toggle flop of port 2, "receiver, port 2"
+
+Ordering by region does not remove every tight hold link. The worst hold path of 1.2, from
+``u_col0.line_done`` to ``u_col1.cfg_q`` at +0.0015 ns, joined two regions and is gone, but the
+next one, +0.0019 ns from ``u_line_wr.wb_data[45]`` to ``wb_en[0]``, joins a gated and an ungated
+register of one unit on the ``clk_wr`` branch, which no chain order changes. ``make chain-links``
+reports the worst link at the fast corner and every link between regions.
+
 Pad ring
 --------
 

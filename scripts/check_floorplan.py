@@ -1,9 +1,12 @@
 import argparse
 import csv
+import os
 import re
 import sys
+from pathlib import Path
 
 import odb
+import openroad
 
 AFE_MASTER = "rx_afe"
 SRAM_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -15,6 +18,8 @@ AFE_HALO_UM = 40.0
 CHANNEL_UM = (100.0, 140.0)
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_CHAINS = 3
+SCAN_UTIL = Path(__file__).resolve().parent.parent / "flow" / "scan_util.tcl"
+SRAM_LEF_DIR = "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
 # spare cells: groups by region as the placement gives them, each of the mix below with 6 shared ties
 SPARE_REGIONS = ["col0", "col1", "col2", "col3", "receiver", "pixel", "config", "clock"]
 SPARE_MIX = {"sg13g2_nand2_1": 4, "sg13g2_nor2_1": 4, "sg13g2_a21oi_1": 2, "sg13g2_inv_1": 4,
@@ -68,9 +73,12 @@ parser.add_argument("--pads", required=True)
 parser.add_argument("--used", help="connection table of a change made on the spares")
 arguments = parser.parse_args()
 
-db = odb.dbDatabase.create()
-odb.read_db(db, arguments.odb)
-block = db.getChip().getBlock()
+# The database is read into the tool's own session, so that the flow's Tcl
+# rules for regions and chains can be asked about it.
+tech = openroad.Tech()
+design = openroad.Design(tech)
+design.readDb(arguments.odb)
+block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 core = block.getCoreArea()
@@ -166,6 +174,53 @@ if len(north_y) == 2 and len(east_x) == 2:
                       for pair in pairs.values() for inst in pair.values())
     check(corner_free, "north-east corner free of macros")
 
+# ties of SRAM inputs whose gate is on Metal3
+# The kit's view is read, because the flow's copy has lost the gate layers.
+def metal3_gates(path):
+    gates = set()
+    pin = None
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            pin = words[1]
+        elif words[:1] == ["END"] and words[1:] == [pin]:
+            pin = None
+        elif words[:1] == ["ANTENNAGATEAREA"]:
+            if pin is None or len(words) != 5 or words[2] != "LAYER":
+                raise ValueError(f"unparsed line in {path}: {line.strip()}")
+            if words[3] == "Metal3":
+                gates.add(pin)
+    return gates
+
+
+sram_lef = os.path.join(os.environ.get("PDK_ROOT", "$PDK_ROOT"), SRAM_LEF_DIR, f"{SRAM_MASTER}.lef")
+try:
+    gates = metal3_gates(sram_lef)
+except (OSError, ValueError) as error:
+    gates = set()
+    print(f"error: {error}")
+check(bool(gates), f"{len(gates)} inputs of {SRAM_MASTER} with their gate on Metal3 in {sram_lef}: {sorted(gates)}")
+tied = 0
+shared = []
+for inst in insts:
+    if inst.getMaster().getName() != SRAM_MASTER:
+        continue
+    for pin in sorted(gates):
+        iterm = inst.findITerm(pin)
+        net = iterm.getNet() if iterm is not None else None
+        if net is None:
+            continue
+        drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+        if not any(driver.getInst().getMaster().getName().startswith("sg13g2_tie") for driver in drivers):
+            continue
+        tied += 1
+        if len(net.getITerms()) != 2 or len(drivers) != 1 or net.getBTerms():
+            shared.append(f"{inst.getName()}/{pin} on {net.getName()}")
+check(not shared, f"every tied SRAM input with its gate on Metal3 has a tie cell of its own "
+                  f"({tied} tied, {len(shared)} sharing: {'; '.join(shared[:3])})")
+ties = [inst for inst in insts if inst.getMaster().getName().startswith("sg13g2_tie")]
+print(f"tie cells: {len(ties)}, spares' among them: {sum(inst.getName().startswith('spare_') for inst in ties)}")
+
 # pads
 rows = list(csv.DictReader(open(arguments.pads)))
 check(len(rows) == 88, f"pad table holds {len(rows)} pads")
@@ -242,10 +297,12 @@ scan_enable = {iterm.getInst().getName() for iterm in sinks(pad_core_net("scan_e
 wrong_enable = [inst.getName() for inst in scan_flops if inst.getName() not in scan_enable]
 check(not wrong_enable, f"scan enable on every scan flop ({len(wrong_enable)} elsewhere: {wrong_enable[:3]})")
 visited = set()
+chains = {}
 for index in range(SCAN_CHAINS):
     net = pad_core_net(f"scan_in[{index}]")
     length = 0
     last = None
+    chains[index] = []
     while net is not None:
         loads = [iterm for iterm in sinks(net)
                  if iterm.getMTerm().getName() == "SCD" and iterm.getInst().getName() not in visited]
@@ -253,6 +310,7 @@ for index in range(SCAN_CHAINS):
             break
         last = loads[0].getInst()
         visited.add(last.getName())
+        chains[index].append(last.getName())
         length += 1
         net = last.findITerm("Q").getNet()
     mux = [iterm.getInst().getName() for iterm in sinks(net)
@@ -261,6 +319,49 @@ for index in range(SCAN_CHAINS):
     if last is not None:
         check("stage1" not in last.getName(), f"scan chain {index} ends on {last.getName()}, not a synchronizer's first stage")
 check(len(visited) == len(scan_flops), f"chains hold {len(visited)} of {len(scan_flops)} scan flops")
+
+
+def tcl(script):
+    status, _, result = design.evalTclString(f"string cat [catch {{{script}}} result] {{ }} $result").partition(" ")
+    if status != "0":
+        raise RuntimeError(f"Tcl: {result}")
+    return result
+
+
+# chain links by region
+# Every link joins two registers of one region, except where a chain moves on
+# to the next region of its plan. Regions and plan are the flow's own.
+try:
+    tcl(f"source {SCAN_UTIL}")
+    regions = dict(line.split() for line in tcl(
+        "join [lmap {name region} [register_regions] { string cat $name { } $region }] \\n").splitlines())
+    planned = {index: tcl(f"chain_region_runs {index}").split() for index in range(SCAN_CHAINS)}
+except RuntimeError as error:
+    regions, planned = {}, {}
+    check(False, f"regions and chain plan from {SCAN_UTIL.name} ({error})")
+for index, chain in chains.items():
+    if not planned or not chain:
+        continue
+    runs = []
+    stray = []
+    step = 0
+    for previous, name in zip([None] + chain, chain):
+        region = regions.get(name, "none")
+        if runs and runs[-1][0] == region:
+            runs[-1][1] += 1
+            continue
+        runs.append([region, 1])
+        if previous is None:
+            continue
+        if step + 1 < len(planned[index]) and region == planned[index][step + 1]:
+            step += 1
+        else:
+            stray.append(f"{previous} ({regions.get(previous, 'none')}) to {name} ({region})")
+    summary = ", ".join(f"{region} {count}" for region, count in runs[:12]) + (", ..." if len(runs) > 12 else "")
+    print(f"scan chain {index}: {len(chain)} flops in {len(runs)} runs: {summary}")
+    check([region for region, _ in runs] == planned[index] and not stray,
+          f"scan chain {index}: {len(runs) - 1} links between regions, at the planned changes "
+          f"{' > '.join(planned[index])} ({len(stray)} elsewhere: {'; '.join(stray[:3])})")
 
 # spare cells
 counts = {}
