@@ -95,14 +95,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # buffers, is routed at double spacing against crosstalk. Repair after the tree
 # and after global routing ran clean with that rule. CTS_ARGS replaces the two
 # settings above and must repeat them, or the tree breaks the fanout limit of 8.
-# Without a buffer list the tree builder puts its root buffer, the library's
-# buf_16, on every level. A buf_8 at the root of each net and buf_4 or buf_8
-# below it cut the clock cells' power by a third at the same insertion, and the
-# dummy loads only balance skew at full power.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                  -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr half \
-                  -buf_list "sg13g2_buf_4 sg13g2_buf_8" -root_buf sg13g2_buf_8 -dont_use_dummy_load
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr half
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 
 # routing

@@ -61,7 +61,7 @@ puts "root buffer drives [llength $root_loads] clock pins"
 # At a buffer distance of 200 um the tree builder leaves a few subtree roots
 # driving 16 or 32 sinks, over Liberty's fanout limit of 8. Their loads are
 # halved by location until each group has at most 8, and every group gets a
-# buffer of its own at its centre, of the size the tree builder uses.
+# buffer of its own at its centre.
 proc split_by_location {loads} {
   if { [llength $loads] <= 8 } {
     return [list $loads]
@@ -99,7 +99,7 @@ foreach {net loads} $wide {
     incr split_count
     set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] }]
     set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group] }]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group { lindex $load 0 }] \
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load $group { lindex $load 0 }] \
       -location [list $x $y] -buffer_name clkbuf_split_$split_count -net_name clknet_split_$split_count
   }
   puts "clock net [$net getName] with [llength $loads] sinks split into [llength $groups] groups"
@@ -139,6 +139,52 @@ foreach {clock port} $forwarded {
   }
 }
 set_false_path -hold -to [get_ports {col*_data* col_load}]
+
+# clock buffer sizes
+# The tree builder puts its root buffer, buf_16, on every level, where most
+# drive a few flops and a short wire. Each clock buffer but the root and the
+# forwarded-clock taps takes the smallest size whose input capacitance is at
+# least an eighth of its load. Three passes let a smaller child lighten its
+# parent. A tree built with buf_8 as its root buffer drew as little but reached
+# the far sinks 0.2 to 0.4 ns later.
+set ratio 8
+set scene [sta::cmd_scene]
+set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# input capacitance in fF, typical Liberty
+set input_cap {sg13g2_buf_4 3.70 sg13g2_buf_8 8.57 sg13g2_buf_16 17.05}
+set resized [dict create]
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  estimate_parasitics -placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![regexp {^(clkbuf_|delaybuf_)} $name] || [regexp {^clkbuf_(root|fwd_)} $name] } {
+      continue
+    }
+    if { [lsearch -exact $sizes [[$inst getMaster] getName]] < 0 } {
+      continue
+    }
+    set net [sta::find_net [[[$inst findITerm X] getNet] getName]]
+    set load [expr { [$net capacitance $scene max] * 1e15 }]
+    set chosen sg13g2_buf_16
+    foreach size $sizes {
+      if { $load <= $ratio * [dict get $input_cap $size] } {
+        set chosen $size
+        break
+      }
+    }
+    if { $chosen ne [[$inst getMaster] getName] } {
+      $inst swapMaster [[ord::get_db] findMaster $chosen]
+      dict set resized $name $chosen
+    }
+  }
+}
+set counts [dict create]
+dict for {name size} $resized {
+  dict incr counts $size
+}
+puts "clock buffers resized: [dict size $resized] ($counts)"
+detailed_placement
+estimate_parasitics -placement
 
 # forwarded-clock taps
 # The tree builder delays every register of a column branch to the core

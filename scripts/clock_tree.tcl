@@ -22,10 +22,13 @@ if { $estimated } {
   read_spef $::env(CLOCK_SPEF)
 }
 read_sdc $::env(CLOCK_SDC)
+
+# Placement estimates leave an ideal clock's nets without wires, so the clocks
+# are propagated first.
+set_propagated_clock [all_clocks]
 if { $estimated } {
   estimate_parasitics -placement
 }
-set_propagated_clock [all_clocks]
 set root [get_pins u_afe/clk_out]
 
 # The clock network is complete only once timing has been updated.
@@ -238,8 +241,9 @@ if { $nets == 0 } {
 }
 if { $estimated } {
   puts "clock tree parasitics estimated from placement"
-} elseif { $unannotated_clock > 0 } {
-  lappend failures "$unannotated_clock clock nets have no parasitics in $::env(CLOCK_SPEF)"
+}
+if { $unannotated_clock > 0 } {
+  lappend failures "$unannotated_clock clock nets have no parasitics from $::env(CLOCK_SPEF)"
 }
 
 puts ""

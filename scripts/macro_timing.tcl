@@ -7,11 +7,6 @@ foreach lib $::env(MACRO_LIBS) {
 read_db $::env(MACRO_ODB)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 read_sdc constraints/func.sdc
-if { [info exists ::env(MACRO_SPEF)] && $::env(MACRO_SPEF) != "" } {
-  read_spef $::env(MACRO_SPEF)
-} else {
-  estimate_parasitics -placement
-}
 
 # Clocks are propagated once the tree's buffers are in the database, and stay
 # ideal before. The forwarded clocks on the column ports play no part in the
@@ -28,6 +23,13 @@ if { $tree } {
       set_propagated_clock $clock
     }
   }
+}
+
+# Placement estimates give a clock net wires only once its clock is propagated.
+if { [info exists ::env(MACRO_SPEF)] && $::env(MACRO_SPEF) != "" } {
+  read_spef $::env(MACRO_SPEF)
+} else {
+  estimate_parasitics -placement
 }
 
 # pin groups
