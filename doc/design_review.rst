@@ -208,3 +208,59 @@ the plan's text and the way the hold path is reported.
      - The worst hold path of 1.1 read -0.009 ns at fast with the flow's own SPEF and +0.010 ns on the trial with another extraction, so two parasitic sources cannot give a before-and-after figure.
      - The slack is reported on the start and on the change, each with its sign-off parasitics, in both modes, by ``make eco1-hold-path``.
      - ``make eco1-hold-path``, ``signoff`` slack
+
+The section Power of *Rumba-RX implementation plan*, with its measures for release 2.0, was
+reviewed in the same way by a reviewer with no part in it, through standby entry and exit, scan
+shift and capture with the new gates, a gate's enable timing at slow, hold at fast on the new
+leaves, the registers at the receiver macro, and the first SRAM access after a reset. Its
+findings follow, with the findings of the review of release 1.2 that the plan answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 36 14
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P-1
+     - high
+     - The tree trials read insertion on placement estimates with the clocks still ideal, so no clock net had a wire. With the wires, a ``buf_8`` root buffer for the tree builder put the latest sinks 0.17 to 0.36 ns later (``clk_port`` flops 3.45 to 3.67 ns), not 0.03 ns, against the target that no sink comes later than in 1.2.
+     - The clock report propagates the clocks before estimating and fails on any clock net without parasitics. P1 is built as a sizing of the 1.2 tree after the tree step, which moves the latest sink by 0.03 ns for a saving of 41% in the trial, and the plan states the insertion cost.
+     - ``make clock-tree CLOCK_SPEF=placement`` on the trial databases, ``clock_tree`` row of the 2.0 run of record
+   * - P-2
+     - low
+     - The macro-interface report without SPEF estimates parasitics before propagating the clocks, so at the tree step it read sample-bus hold at fast of +0.53 ns where the wired clock gives +0.05 ns.
+     - The report propagates the clocks first.
+     - ``make macro-timing`` on a tree-stage database
+   * - P-3
+     - low
+     - The SRAM gate sits at the SRAM pin, so the buffers that fed the SRAM clock now feed the gate and still switch on every edge. Only the gate-to-SRAM net is gated (3.8 fF).
+     - P2's estimate and cause are restated from a tree trial with the gates (-0.16 mW unscaled, from fewer balancing buffers).
+     - ``make power-breakdown`` at the 2.0 run of record
+   * - PR-1
+     - high
+     - A root and branch gates moved beside ``clk_out`` with the trunks left to the tree builder gave 3.61 and 3.84 ns and twice the hold endpoints, so the insertion target and the standby trunk pull apart unless the trunk itself is designed and its hold cells are counted.
+     - The root and gates stay. The power measures do not depend on the trunk, the trunk is named as the next attempt at DR-13 with its hold cells counted, and P1 is chosen on wired insertion (P-1).
+     - ``make clock-tree``, hold buffers of the run of record
+   * - PR-2
+     - medium
+     - The standby window starts while lane 0 still carries line and IDLE symbols, so a saving there would not be a saving in a panel's standby.
+     - ``make power`` also measures standby over the stretch with lane 0 on TRAIN only, found from the simulated symbol, with the same limit and target.
+     - ``make power``
+   * - PR-3
+     - medium
+     - The worst hold path of 1.2 is a chain link inside one unit, between a gated and an ungated register of the ``clk_wr`` branch, which no chain order removes.
+     - The plan names it, and its hold cells count against P3.
+     - ``make chain-links``
+   * - PR-4
+     - medium
+     - Commit d646b80 keeps the 1.2 testbench as a patch, so its lock check fails against the new lock, while the baseline needs the 1.2 database.
+     - 1.2 is rebuilt at its commit and judged by the sums of its hand-off, kept in ``releases/`` (``make release-check``).
+     - *Power analysis of release 1.2*, ``make release-check``
+   * - PR-5
+     - high
+     - The locked bench calls the SRAM fault package and needs cause 9, so a first commit of the testbench alone breaks the bench, coverage, mutants and the power check's builds.
+     - The testbench, its SRAM model and fault package, cause 9 in the RTL and the ``corrected`` run came in one commit, with the SRAM model named in the sign-off configuration.
+     - ``signoff`` lock, bench, coverage and mutants in CI

@@ -201,11 +201,13 @@ standby.
    1, toggle flop of port 1, "clock and reset (reference flops first), receiver, port 1"
    2, toggle flop of port 2, "receiver, port 2"
 
-Ordering by region does not remove every tight hold link. The worst hold path of 1.2, from
-``u_col0.line_done`` to ``u_col1.cfg_q`` at +0.0015 ns, joined two regions and is gone, but the
-next one, +0.0019 ns from ``u_line_wr.wb_data[45]`` to ``wb_en[0]``, joins a gated and an ungated
-register of one unit on the ``clk_wr`` branch, which no chain order changes. ``make chain-links``
-reports the worst link at the fast corner and every link between regions.
+Ordering by region does not remove every tight hold link. The worst hold path of 1.1, from
+``u_col0.line_done`` to ``u_col1.cfg_q`` at +0.0015 ns at fast, joined two regions and cannot come
+back. The worst of 1.2, from ``u_line_wr.wb_data[45]`` to ``u_line_wr.wb_en[0]`` at +0.0035 ns,
+joins a gated and an ungated register of one unit on the ``clk_wr`` branch, which no chain order
+changes. On the 2.0 placement the same kind of link (``wb_data[9]`` to ``wb_en[0]``) reads +0.08 to
++0.095 ns at fast after the tree, and any hold cell on it counts against P3 (section Power). ``make
+chain-links`` reports the worst link at the fast corner and every link between regions.
 
 Pad ring
 --------
@@ -503,12 +505,12 @@ Measures
 ~~~~~~~~
 
 Each measure below keeps every cell in the function's service, and each clock gate has its test
-enable. The estimates come from the tree step run on one placed database of the 2.0 RTL, with
-placement parasitics and every clock gate open (*Power analysis of release 1.2*, Tree trials). Such
-a figure leaves out the routed wire and the real gate activity, so the full-load estimate scales the
-clock network's measured share of 1.2 (13.6 mW of clock cells and clock net switching) by the
-trial's relative change, and the standby estimate scales the ``clk_core`` and ``clk_ref`` part of
-it (1.8 mW) in the same way.
+enable. The estimates come from the tree step run on one placed database of the 2.0 RTL without
+the SRAM gates, with placement parasitics on the propagated clocks and every clock gate open
+(*Power analysis of release 1.2*, Tree trials). Such a figure leaves out the routed wire and the
+real gate activity, so the full-load estimate scales the clock network's measured share of 1.2
+(13.6 mW of clock cells and clock net switching) by the trial's relative change, and the standby
+estimate scales the ``clk_core`` and ``clk_ref`` part of it (1.8 mW) in the same way.
 
 .. list-table:: Power budget of release 2.0
    :header-rows: 1
@@ -520,33 +522,37 @@ it (1.8 mW) in the same way.
      - standby, estimate
      - measured
    * - P1
-     - Clock buffers sized to their loads. The tree builder takes ``sg13g2_buf_4`` and
-       ``sg13g2_buf_8`` with ``sg13g2_buf_8`` as the root buffer of each net, and builds no dummy
-       loads. The fanout splits use ``sg13g2_buf_8``. The root buffer after the mux, which drives
-       the wire back to the macro, stays ``sg13g2_buf_16``. In the trials the clock cells fell from
-       8.95 to 5.71 mW (-36%), insertion at slow stayed within 0.03 ns and hold endpoints after the
-       tree within 2% (1,338 against 1,318).
-     - -4.9 mW
-     - -0.65 mW
+     - Clock buffers sized to their loads. The tree is built as in 1.2. Each clock buffer but the
+       root buffer after the mux and the forwarded-clock taps then takes the smallest of
+       ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` whose input capacitance is at
+       least an eighth of its load, in three passes so that a smaller child lightens its parent.
+       In the trial 1,308 of 1,405 buffers became smaller, the clock cells fell from 8.95 to 5.25
+       mW (-41%), the latest sink moved from 3.45 to 3.47 ns and the hold buffers drawn after the
+       tree from 89 to 51.
+     - -5.6 mW
+     - -0.74 mW
      - run of record
    * - P2
      - SRAM clock gates. Each SRAM port's clock passes a ``sg13g2_slgcp_1`` enabled by that port's
        memory enable (write enable on A, read enable on B), with its test enable on ``test_mode``.
-       The buffers that drive only SRAM clock pins then switch on the access cycles alone. The
-       sixteen gates draw about 3 uW each at full load.
-     - -0.3 mW
+       The gate sits at the SRAM pin, so the buffers that feed it still switch on every edge. The
+       saving comes from the tree builder, which balances the gated SRAM clocks with 222 delay
+       buffers instead of 263 and drives them with 32 buffers instead of 52. The sixteen gates
+       draw 32 uW. A trial of the tree step with the gates gave -0.16 mW.
+     - -0.28 mW
      - 0
      - run of record
    * - P3
-     - Scan chains ordered within logic regions, with always-on registers together at one end of
-       each region's run, so that a stopped register's scan input does not toggle in standby.
-     - 0
+     - Scan chains ordered by logic region, with the always-on units' flops first in each region
+       (section Resets and modes), so that few stopped registers take a toggling scan input in
+       standby. The region order changes the chain links, whose hold cells count at full load.
+     - 0, less any new hold cells
      - -0.07 mW
      - run of record
    * - total
      -
-     - -5.2 mW (21.0 mW)
-     - -0.7 mW (3.37 mW)
+     - -5.9 mW (20.3 mW)
+     - -0.8 mW (3.28 mW)
      -
 
 The standby ratio then comes to about 16%. The clock root and the branch gates are not moved. The
@@ -554,18 +560,24 @@ tree trials with the root and gates beside ``clk_out`` (*Port registers, clock r
 rule*) doubled the hold endpoints, whose cells switch at full load, and P1 alone covers the power
 targets by the estimate above.
 
+Smaller clock buffers on the upper levels make the tree slower. With ``sg13g2_buf_8`` as the tree
+builder's root buffer, which puts that size on every level, the clock cells fell by 36% but the
+latest sinks came 0.17 to 0.36 ns later, and with ``sg13g2_buf_4`` by 50% and 0.32 to 0.77 ns
+later. Sizing after the tree keeps ``buf_16`` where a buffer drives a long wire and saves more.
+
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-In 1.2 the latest sinks are 3.34 ns (flops) and 3.41 ns (SRAMs) from ``u_afe/clk_out`` at slow
-after routing, against 2.26 ns on placement estimates in the trials, so routing adds about 1.1 ns
-(DR-13, ``clock_tree`` in ``signoff/pending``). P1 moves the placement figure by +0.03 ns on flops
-and -0.03 ns on SRAMs. The floor of about 3.3 ns from the die's geometry stands (*Port registers,
-clock root and trunk rule*), so the insertion target is expected to stay missed in 2.0 unless the
-trunk from the root to the branches is built by the flow with fewer, stronger stages on the upper
-signal layers. That trunk is the next attempt at DR-13 and is tried on the 2.0 database after the
-power measures, with its hold cells counted. The registers at the receiver's pins stay within 3 ns
-in every attempt.
+In 1.2 the latest sinks are 3.34 ns (``clk_core`` flops), 3.41 ns (SRAMs) and 3.21 ns (``clk_port``
+flops) from ``u_afe/clk_out`` at slow after routing (DR-13, ``clock_tree`` in ``signoff/pending``).
+On placement estimates the 1.2 tree settings give 3.01, 3.42 and 3.45 ns on the 2.0 placement, so
+the placement figure and the routed one differ by up to 0.25 ns either way, and P1 adds 0.03 to
+0.12 ns to the placement figure. The floor of about 3.3 ns from the die's geometry stands (*Port
+registers, clock root and trunk rule*), so the insertion target is expected to stay missed in 2.0,
+and the run of record must show whether any sink comes later than in 1.2. A trunk from the root to
+the branches built by the flow with fewer, stronger stages on the upper signal layers is the next
+attempt at DR-13, with its hold cells counted. The registers at the receiver's pins stay within
+3 ns in every attempt (2.36 ns on the trial's placement figure).
 
 Spare cells
 -----------
