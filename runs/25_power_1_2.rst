@@ -86,26 +86,39 @@ Tree trials
 The clock tree step (``make do-cts`` of the flow, 3 or 4 threads, about a minute) was run on one
 placed database of the 2.0 RTL before the SRAM gates, with the settings below. The clock power is
 OpenSTA's clock group at the typical corner with placement parasitics and every gate open, a
-working figure for comparing trees. Insertion is the latest ``clk_core`` flop, SRAM and
-macro-interface register at slow (``make clock-tree CLOCK_SPEF=placement``).
+working figure for comparing trees. Insertion is the latest sink at slow from ``u_afe/clk_out``
+(``make clock-tree CLOCK_SPEF=placement``): ``clk_core`` flops, ``clk_core`` SRAMs, ``clk_port``
+flops, ``clk_port`` SRAMs and the macro-interface registers. The first reading of insertion
+estimated the parasitics before the clocks were propagated and so left every clock net without
+wire (design review P-1); the figures below are read again with the wires.
 
 .. csv-table::
-   :header: trial, tree settings, clock mW, insertion (ns), hold endpoints, hold buffers
+   :header: trial, tree, clock mW, insertion (ns), hold endpoints, hold buffers
 
-   t0, "1.2: no buffer list", 8.95, 2.26 / 2.20 / 1.75, "1,318", 89
-   t1, "buf_4 and buf_8, root buffer buf_16", 8.09, 2.46 / 2.30 / 1.74, "1,353", 92
-   t3, "as t1, no dummy loads", 8.01, 2.35 / 2.29 / 1.75, "1,337", 99
-   t4, "buf_2 and buf_4, root buffer buf_16", 7.71, 2.66 / 2.52 / 1.87, "1,741", "92, hold -0.081 ns left"
-   t5, "buf_4 and buf_8, root buffer buf_8, no dummy loads", 5.71, 2.29 / 2.17 / 1.56, "1,338", 89
-   t7, "as t5 with root buffer buf_4", 4.43, 2.43 / 2.21 / 1.62, "1,778", 72
-   t8, "as t5 with dummy loads", 5.77, 2.30 / 2.10 / 1.56, "1,363", 76
+   t0, "1.2: no buffer list", 8.95, "3.01, 2.94, 3.45, 3.42, 2.38", "1,318", 89
+   t1, "buf_4 and buf_8, root buffer buf_16", 8.09, "3.27, 3.26, 3.72, 3.71, 2.47", "1,353", 92
+   t3, "as t1, no dummy loads", 8.01, "3.16, 3.21, 3.70, 3.69, 2.46", "1,337", 99
+   t5, "buf_4 and buf_8, root buffer buf_8, no dummy loads", 5.71, "3.29, 3.30, 3.67, 3.60, 2.35", "1,338", 89
+   t7, "as t5 with root buffer buf_4", 4.43, "3.56, 3.71, 3.86, 3.74, 2.59", "1,778", 72
+   t8, "as t5 with dummy loads", 5.77, "3.34, 3.26, 3.68, 3.62, 2.35", "1,363", 76
+   u5, "t0, then sized at 5 times the input", 6.31, "3.21, 3.08, 3.42, 3.47, 2.44", "1,318", 951
+   u6, "t0, then sized at 6 times", 5.95, "3.21, 3.02, 3.46, 3.48, 2.36", "1,462", 8
+   u8, "t0, then sized at 8 times (kept)", 5.25, "3.13, 3.06, 3.47, 3.46, 2.36", "1,377", 51
+   u8n, "as u8, no dummy loads", 5.07, "3.13, 3.17, 3.47, 3.44, 2.36", "1,350", 49
+   u12, "t0, then sized at 12 times", 4.61, "3.24, 3.17, 3.93, 3.61, 2.41", "1,377", 77
+   u16, "t0, then sized at 16 times", 4.36, "3.18, 3.31, 4.06, 3.64, 2.46", "1,696", 20
 
-The tree builder's root buffer is put at the root of every clock net's tree, 941 cells in t1, so
-a buffer list alone changed only the 263 cluster buffers. With a ``buf_8`` root buffer the clock
-cells fell by 36% at the same insertion and hold count. A ``buf_4`` root buffer saved another 1.3
-mW of the working figure but added 0.14 ns of insertion and a third more hold endpoints, so t5 was
-taken, and t9 confirmed it as written into the flow's settings. Routing adds about 1.1 ns of
-insertion to these placement figures (3.34 ns for the flops of 1.2).
+The tree builder puts its root buffer at the root of every clock net's tree, 941 cells in t1, so a
+buffer list alone changed only the 263 cluster buffers. A smaller root buffer puts the smaller
+size on the long upper levels too, and the far sinks come 0.2 to 0.4 ns later. Sizing the 1.2 tree
+afterwards, each buffer to the smallest size whose input is at least an eighth of its load, keeps
+``buf_16`` on the long wires, saves 41% and moves the latest sink by 0.03 ns; u8 was taken and v1
+confirmed it as written into ``flow/post_cts.tcl``. At 12 and 16 times the port flops come 0.5 to
+0.6 ns later, and at 5 times hold repair drew 951 buffers. Placement figures and routed ones
+differ by up to 0.25 ns either way (t0 against the routed 1.2).
+
+A flow run to the final database with the t5 settings and the SRAM gates is described in the run
+record of 2.0.
 
 Not done
 --------
