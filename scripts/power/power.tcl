@@ -60,9 +60,15 @@ if { [info exists ::env(POWER_ACTIVITY)] } {
     if { ![string match sg13g2_IOPad* $cell]
          && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
       incr driven
+      # A tie net never switches, so parasitics that extraction left
+      # incomplete on it change no figure. It is listed and not counted.
       if { [dict exists $unannotated [get_full_name $pin]] } {
-        incr bare
-        puts "no parasitics: [get_full_name $pin]"
+        if { [regexp {^sg13g2_tie(hi|lo)$} $cell] } {
+          puts "no parasitics on a tie net: [get_full_name $pin]"
+        } else {
+          incr bare
+          puts "no parasitics: [get_full_name $pin]"
+        }
       }
     }
     set is_clock [expr { [llength [get_property $pin clocks]] > 0 }]
