@@ -265,6 +265,15 @@ image:
 	  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef views/rx_afe.lef
 
+# the layout picture with every clock net drawn
+CLOCK_NETS_FILE = $(BUILD)/$(STAGE)_clock_nets.txt
+
+.PHONY: image-clocks
+image-clocks:
+	CLOCK_NETS_ODB=$(RESULTS)/$(STAGE).odb CLOCK_NETS_FILE=$(CLOCK_NETS_FILE) \
+	  openroad -exit -no_splash scripts/clock_nets.tcl
+	$(MAKE) image IMAGE_NETS=$(CLOCK_NETS_FILE)
+
 # model self-test, and the committed cases must equal the generator's output
 check-cases:
 	python3 model/rumba_model.py
