@@ -555,6 +555,17 @@ estimate scales the ``clk_core`` and ``clk_ref`` part of it (1.8 mW) in the same
      - -0.8 mW (3.28 mW)
      -
 
+The first 2.0 run (*First 2.0 run at ea75859*) built P1 as a sizing of every clock buffer of the
+1.2 tree, with P2 and P3, and measured 20.546 mW at full load (-5.67 mW) and 3.580 mW in standby
+(-0.51 mW), 17.4% of full load. The standby estimate was a third too high. The same run reached
+the far sinks up to 0.41 ns later than 1.2 and failed the port skew of ``clk_port`` and one leaf
+slew, so P1 is now limited as follows: buffers that drive clock pins are sized everywhere, the
+buffers above them only in the always-on tree (no branch gate ahead of or behind them), the
+tree builder's delay buffers keep their size, and ``buf_4`` takes at most four times its input.
+Routed trials show that most of the later insertion comes with the 2.0 placement and its tree
+and not with the sizing: with only the leaves sized, the latest ``clk_core`` flop still came at
+3.67 to 3.74 ns, behind a branch gate that drives 0.15 pF at a slew of 0.9 ns.
+
 The standby ratio then comes to about 16%. The clock root and the branch gates are not moved. The
 tree trials with the root and gates beside ``clk_out`` (*Port registers, clock root and trunk
 rule*) doubled the hold endpoints, whose cells switch at full load, and P1 alone covers the power

@@ -385,6 +385,55 @@ if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
 
 report_scenes "after timing repair"
 
+# receiver macro outputs
+# A hold cell put on the sample bus is a gate that the receiver drives, and the
+# receiver's abstract carries no antenna figures, so the kit's deck that counts
+# a diode only from the layer that joins it found two such cells over the
+# ratio. Every cell input on a net that the receiver drives gets an antenna
+# diode beside it unless one lies within 5 um.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set reach [expr { 5 * [$block getDbUnitsPerMicron] }]
+set afe_diodes 0
+foreach macro_pin [[$block findInst u_afe] getITerms] {
+  set net [$macro_pin getNet]
+  if { ![$macro_pin isOutputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
+    continue
+  }
+  set diodes {}
+  set sinks {}
+  foreach term [$net getITerms] {
+    if { ![$term isInputSignal] } {
+      continue
+    }
+    lassign [$term getAvgXY] found x y
+    if { [[$term getInst] getMaster] eq $diode_master } {
+      lappend diodes [list $x $y]
+    } else {
+      lappend sinks [list $x $y]
+    }
+  }
+  foreach sink $sinks {
+    lassign $sink x y
+    set near 0
+    foreach diode $diodes {
+      lassign $diode diode_x diode_y
+      if { abs($diode_x - $x) + abs($diode_y - $y) <= $reach } {
+        set near 1
+      }
+    }
+    if { $near } {
+      continue
+    }
+    set diode [odb::dbInst_create $block $diode_master antenna_afe_eco_$afe_diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend diodes [list $x $y]
+    incr afe_diodes
+  }
+}
+puts "eco: $afe_diodes antenna diodes beside gates that the receiver drives"
+
 # placement
 # Cells that kept their place and master are locked while the new and resized
 # cells are legalized, so that no routed neighbour moves.

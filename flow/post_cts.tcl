@@ -142,32 +142,93 @@ set_false_path -hold -to [get_ports {col*_data* col_load}]
 
 # clock buffer sizes
 # The tree builder puts its root buffer, buf_16, on every level, where most
-# drive a few flops and a short wire. Each clock buffer but the root and the
-# forwarded-clock taps takes the smallest size whose input capacitance is at
-# least an eighth of its load. Three passes let a smaller child lighten its
-# parent. A tree built with buf_8 as its root buffer drew as little but reached
-# the far sinks 0.2 to 0.4 ns later.
-set ratio 8
+# drive a few flops and a short wire. A buffer that drives a register, SRAM or
+# gate clock pin takes the smallest size whose input capacitance is at least
+# an eighth of its load (a quarter for buf_4, to keep the leaf slew). Above the
+# leaves only the always-on tree is sized this way, the buffers that no branch
+# gate lies behind or ahead of: it runs in standby and reaches no far sink.
+# The delay buffers, the root buffer and the forwarded-clock taps keep their
+# size. Three passes let a smaller child lighten its parent.
 set scene [sta::cmd_scene]
-set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-# input capacitance in fF, typical Liberty
-set input_cap {sg13g2_buf_4 3.70 sg13g2_buf_8 8.57 sg13g2_buf_16 17.05}
+set mode standby
+if { [info exists ::env(CLOCK_SIZE_MODE)] && $::env(CLOCK_SIZE_MODE) ne "" } {
+  set mode $::env(CLOCK_SIZE_MODE)
+}
+# input capacitance in fF and the largest load for each size, typical Liberty
+set sizes {sg13g2_buf_4 {3.70 4} sg13g2_buf_8 {8.57 8} sg13g2_buf_16 {17.05 1000}}
+if { $mode eq "all" } {
+  set sizes {sg13g2_buf_4 {3.70 8} sg13g2_buf_8 {8.57 8} sg13g2_buf_16 {17.05 1000}}
+}
+
+proc clock_driver { net } {
+  if { $net eq "NULL" } {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# buffers on the way to a branch gate, and buffers behind one
+set gated_path [dict create]
+set behind_gate [dict create]
+foreach inst [$block getInsts] {
+  if { ![regexp {^u_clk_rst\.u_gate_\w+\.u_icg$} [$inst getName]] } {
+    continue
+  }
+  set driver [clock_driver [[$inst findITerm CLK] getNet]]
+  while { $driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+    dict set gated_path [$driver getName] 1
+    set driver [clock_driver [[$driver findITerm A] getNet]]
+  }
+  set queue [list [[$inst findITerm GCLK] getNet]]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]
+           && ![dict exists $behind_gate [$load getName]] } {
+        dict set behind_gate [$load getName] 1
+        lappend queue [[$load findITerm X] getNet]
+      }
+    }
+  }
+}
+
 set resized [dict create]
 for { set pass 0 } { $pass < 3 } { incr pass } {
   estimate_parasitics -placement
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { ![regexp {^(clkbuf_|delaybuf_)} $name] || [regexp {^clkbuf_(root|fwd_)} $name] } {
+    if { ![string match clkbuf_* $name] || [regexp {^clkbuf_(root|fwd_)} $name] } {
       continue
     }
-    if { [lsearch -exact $sizes [[$inst getMaster] getName]] < 0 } {
+    if { ![dict exists $sizes [[$inst getMaster] getName]] } {
+      continue
+    }
+    set leaf 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if { [$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] } {
+        set leaf 1
+      }
+    }
+    set always_on [expr { ![dict exists $gated_path $name] && ![dict exists $behind_gate $name] }]
+    if { $mode ne "all" && !$leaf && !($mode eq "standby" && $always_on) } {
       continue
     }
     set net [sta::find_net [[[$inst findITerm X] getNet] getName]]
     set load [expr { [$net capacitance $scene max] * 1e15 }]
     set chosen sg13g2_buf_16
-    foreach size $sizes {
-      if { $load <= $ratio * [dict get $input_cap $size] } {
+    dict for {size limits} $sizes {
+      lassign $limits input ratio
+      if { $load <= $ratio * $input } {
         set chosen $size
         break
       }
@@ -182,7 +243,7 @@ set counts [dict create]
 dict for {name size} $resized {
   dict incr counts $size
 }
-puts "clock buffers resized: [dict size $resized] ($counts)"
+puts "clock buffers resized ($mode): [dict size $resized] ($counts)"
 detailed_placement
 estimate_parasitics -placement
 

@@ -18,9 +18,14 @@ Status
 ------
 
 Main is being prepared for release 2.0, a new base with all layers that draws less power in both
-states. Fault cause 9 is in the RTL from now on, and the testbench of 1.2 (with its SRAM model
-and its fault package) is the project's testbench. Until a 2.0 run of record exists, the figures
-below are those of release 1.2.
+states (*Rumba-RX implementation plan*, Power). Fault cause 9 is in the RTL from now on, and the
+testbench of 1.2 (with its SRAM model and its fault package) is the project's testbench. The
+first 2.0 run, `make signoff` at commit ea75859 (run record *First 2.0 run at ea75859*), met the
+power targets (full load 20.546 mW against 26.220 in 1.2, standby 3.580 mW and 3.560 mW with lane
+0 on TRAIN only, 17.4% of full load) but failed `signoff` clocks (port skew 0.557 ns against 0.5,
+one leaf slew 159 ps against 150) and reached the far sinks up to 0.41 ns later than 1.2, because
+its clock buffer sizing also shrank the trunk and the delay buffers. It is not a release. Until a
+2.0 run of record exists, the figures below are those of release 1.2.
 
 The chip is not signed off. The latest release is 1.2 (commit d646b80, tag `1.2`), the chip of 1.1 with fault
 cause 9, the correctable memory error, made as a metal-only change on the spare cells of 1.1.
