@@ -11,6 +11,10 @@ a tie cell of its own for each Metal3-gate SRAM input. The run meets the power t
 
     SIGNOFF FAIL rumba_rx (not signed off): 24 passed; failed: clocks, record; open: gatesim, routing, power, ir; not applicable: frozen, rebuilt, levels, faults
 
+The layout picture ``runs/rumba_rx_ea75859_clocks.png`` (``make image-clocks`` on the final
+database of this run) draws every clock net in magenta over the cell density, with the spare
+groups in orange.
+
 Power
 -----
 

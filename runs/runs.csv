@@ -79,3 +79,5 @@ run_d3a771f_eco1,signoff,shift,fast,,,0.004,0,0,532673
 rebuild_d646b80,eco1,,,,,,,,532673
 tree_t0,cts,func,slow,2.262,0.000,0.070,,,
 tree_t5,cts,func,slow,2.232,0.000,0.059,,,
+run_ea75859,signoff,func,slow,0.187,0.000,,0,0,502745
+run_ea75859,signoff,shift,fast,,,0.044,0,0,502745
