@@ -252,7 +252,10 @@ The counts above are those of the scan shift simulation on the final databases o
 global placement and their order changes with each placement, so test patterns must be taken
 from the final database. Every chain starts with a falling-edge toggle flop of a forwarded clock
 (chain 0 with two of them), so every ``scan_in`` is captured on the falling edge of ``ref_clk``.
-Each chain ends on the data flop of the pin that its scan-out mux drives.
+Each chain ends on the data flop of the pin that its scan-out mux drives. From release 2.0 the chains are
+ordered by logic region (*Rumba-RX implementation plan*, Resets and modes). In the first 2.0 run
+(*First 2.0 run at ea75859*) they held 1,504, 1,479 and 1,479 flops, chain 0 starting with the
+toggle flops of ports 0 and 3.
 
 The forwarded clock pins also launch on the falling edge in shift. The tester strobes them with
 the same 10 ns budget as the data pins, but counted from the falling edge of ``ref_clk``, half a
