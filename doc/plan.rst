@@ -564,7 +564,10 @@ buffers above them only in the always-on tree (no branch gate ahead of or behind
 tree builder's delay buffers keep their size, and ``buf_4`` takes at most four times its input.
 Routed trials show that most of the later insertion comes with the 2.0 placement and its tree
 and not with the sizing: with only the leaves sized, the latest ``clk_core`` flop still came at
-3.67 to 3.74 ns, behind a branch gate that drives 0.15 pF at a slew of 0.9 ns.
+3.67 to 3.74 ns, behind a branch gate that drives 0.15 pF at a slew of 0.9 ns. A routed trial of this rule
+measured 23.420 mW at full load and 3.618 mW in standby (3.599 mW with lane 0 on TRAIN only) and
+passed ``signoff`` clocks and slack, with the latest sinks at 3.65 ns (flops) and 3.69 ns
+(SRAMs).
 
 The standby ratio then comes to about 16%. The clock root and the branch gates are not moved. The
 tree trials with the root and gates beside ``clk_out`` (*Port registers, clock root and trunk

@@ -129,6 +129,7 @@ before the ECO stage (``make clock-tree``), in the order ``clk_core`` flops, ``c
    trial at ad381e6, "none; the tree builder's root buffer buf_8, buf_4 and buf_8 below", "3.43, 3.44, 3.38, 3.24, 2.21"
    leaf trial, "buffers that drive clock pins, buf_4 to buf_16 at 8 times", "3.74, 3.76, 3.20, 3.16, 2.35"
    leaf trial, "buffers that drive clock pins, buf_8 or buf_16", "3.67, 3.68, 3.23, 3.13, 2.36"
+   kept rule, "clock-pin drivers, and the always-on tree; delay buffers kept; buf_4 up to 4 times", "3.64, 3.68, 3.21, 3.12, 2.29"
 
 With only the leaves sized the ``clk_core`` sinks still come 0.3 ns later than in 1.2. On the
 latest path of the buf_8 leaf trial every buffer up to the last is a ``buf_16``: the tree's upper
@@ -138,6 +139,22 @@ therefore comes with the tree that the 2.0 placement gives, and a buffer after e
 the next thing to try. The trial with buf_8 as the tree builder's root buffer, in which the tree
 is balanced with the small buffers, came nearest to 1.2, and drew 21.112 mW at full load and
 3.337 mW in standby.
+
+After the ECO stage the three trials measured, against the targets of 23.60 and 3.68 mW:
+
+.. csv-table::
+   :header: flow, full load (mW), standby (mW), TRAIN only (mW), ``signoff`` clocks and slack
+   :widths: 40, 15, 15, 15, 25
+
+   "leaf trial, buf_4 to buf_16", 22.955, 3.729, 3.710, not run
+   "leaf trial, buf_8 or buf_16", 23.578, 3.750, 3.730, not run
+   kept rule, 23.420, 3.618, 3.599, "pass (setup +0.345 ns, hold +0.023 ns)"
+
+Sizing the leaves alone saves too little in standby, because the always-on tree above them keeps
+its ``buf_16`` cells. The kept rule meets both power targets with 0.18 and 0.06 mW to spare and
+passes ``signoff`` clocks, slack and electrical on its database (``--only`` with its own
+parasitics), but its far sinks stay 0.3 ns later than in 1.2. It is the rule in ``flow/post_cts.tcl``
+for the next run.
 
 The ECO stage's new diode rule was run on this run's routed database: it placed 72 diodes, one
 beside each sample-bus gate that had none.
