@@ -186,7 +186,10 @@ Not checked or still open
 -------------------------
 
 - The four ``tool:`` rows (gatesim, power, ir, routing top_layer) fail as in 1.2, each seen again
-  with ``signoff`` 1.6d, with the same lines; their stand-ins pass.
+  with ``signoff`` 1.6d, with the same lines; their stand-ins pass. ``signoff run --only
+  gatesim,power,ir,routing`` on this run's final database, run once more after the release, gave
+  the same four lines (gatesim 12 of 13 items, the synthesized netlist's runs passing; routing 5
+  of 6 items).
 - The placement-stage figures of P4 were 0.1 to 0.3 ns below the routed ones; only routed
   figures are quoted for the targets.
 - The trunk nets of P4 carry no non-default rule and the taps of ports 0 and 2 stay on the gate
