@@ -29,6 +29,10 @@ name = "func"
 sdc = ["constraints/func.sdc"]
 
 [[mode]]
+name = "func132"
+sdc = ["constraints/func132.sdc"]
+
+[[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
@@ -77,13 +81,13 @@ reason = "scan flops are swapped in after floorplanning and stitched after globa
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "func132"]
 reason = "rst_n is asserted asynchronously and released by rst_sync on the core clock (u_sync_count, u_sync_core) and on the reference clock (u_sync_ref)."
 
 [[crossing]]
 scheme = "reset"
 from = ["u_clk_mon.clock_good"]
-modes = ["func"]
+modes = ["func", "func132"]
 reason = "The clock monitor holds the core reset until the core clock is measured in range. Its clock-good flop on the reference clock is combined with rst_n ahead of u_sync_core, which releases the reset on the core clock."
 
 # core to reference
