@@ -12,7 +12,9 @@ export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/rumba_pkg.sv \
                         $(filter-out %/rumba_pkg.sv %/rx_afe.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export VIEWS_DIR ?= $(PROJECT_DIR)/views
 export SDC_FILE = $(FLOW_DIR)/flow.sdc
-export RUMBA_FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+# The 132 MHz grade drives synthesis and every repair. It has the edges of the
+# 120 MHz grade on shorter periods, so meeting it meets both.
+export RUMBA_FUNC_SDC = $(PROJECT_DIR)/constraints/func132.sdc
 export RUMBA_SDC = $(SDC_FILE)
 
 # macros and pads
@@ -48,7 +50,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export SYNTH_HIERARCHICAL = 0
-export ABC_CLOCK_PERIOD_IN_PS = 8333
+export ABC_CLOCK_PERIOD_IN_PS = 7576
 export ABC_AREA = 1
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export CLOCK_GATE_MIN_FLOPS = 4

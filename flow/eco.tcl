@@ -58,14 +58,18 @@ extract_corners
 # generated clock's latency mixes them (slow source latency at the fast
 # corner), which showed fast hold misses of 0.4 ns on clk_port and 1.6 ns at
 # the column pins that single-corner timing does not have.
+# The 132 MHz grade drives the repairs, and its scenes take the corner names.
+# The 120 MHz grade has the same edges on longer periods and is checked beside it.
 set ::clock_tree_built 1
 cd $project
 foreach corner $corners {
-  set_mode func_$corner
-  source $project/constraints/func.sdc
-  foreach clock [all_clocks] {
-    if {![$clock is_virtual]} {
-      set_propagated_clock $clock
+  foreach {mode sdc} {func132 func132.sdc func func.sdc} {
+    set_mode ${mode}_$corner
+    source $project/constraints/$sdc
+    foreach clock [all_clocks] {
+      if {![$clock is_virtual]} {
+        set_propagated_clock $clock
+      }
     }
   }
 }
@@ -91,10 +95,12 @@ proc read_corners {} {
 }
 read_corners
 foreach corner $corners {
-  define_scene $corner -mode func_$corner -liberty $::env(ECO_LIBS_$corner) -spef $corner
+  define_scene $corner -mode func132_$corner -liberty $::env(ECO_LIBS_$corner) -spef $corner
+  define_scene func_$corner -mode func_$corner -liberty $::env(ECO_LIBS_$corner) -spef $corner
   define_scene shift_$corner -mode shift_$corner -liberty $::env(ECO_LIBS_$corner) -spef $corner
 }
-set scenes [concat $corners [lmap corner $corners { string cat shift_ $corner }]]
+set scenes [concat $corners [lmap corner $corners { string cat func_ $corner }] \
+  [lmap corner $corners { string cat shift_ $corner }]]
 
 # The resizer's buffering needs the platform's wire RC in every scene. Its via
 # values go into the database only now that the extraction is done.
@@ -162,16 +168,18 @@ proc report_scenes {title} {
     set clock_pins [expr {$corner eq "typ" ? [llength [slow_clock_pins]] : "-"}]
     set holds [llength [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max 0.0]]
-    puts [format "eco: %-4s setup %7.3f ns  hold %7.3f ns (%d endpoints)  slew %d  capacitance %d  clock pins %s" \
+    puts [format "eco: func132 %-4s setup %7.3f ns  hold %7.3f ns (%d endpoints)  slew %d  capacitance %d  clock pins %s" \
       $corner [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}] \
       $holds $slew $cap $clock_pins]
   }
-  foreach corner $::corners {
-    set scene [sta::find_scene shift_$corner]
-    set holds [llength [find_timing_paths -path_delay min -scenes shift_$corner -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max 0.0]]
-    puts [format "eco: shift %-4s setup %7.3f ns  hold %7.3f ns (%d endpoints)" \
-      $corner [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}] $holds]
+  foreach mode {func shift} {
+    foreach corner $::corners {
+      set scene [sta::find_scene ${mode}_$corner]
+      set holds [llength [find_timing_paths -path_delay min -scenes ${mode}_$corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0.0]]
+      puts [format "eco: %-5s %-4s setup %7.3f ns  hold %7.3f ns (%d endpoints)" $mode $corner \
+        [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}] $holds]
+    }
   }
 }
 
@@ -390,7 +398,7 @@ proc hold_cells {} {
 hold_cells
 
 # setup
-if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+if {min([sta::worst_slack_scene [sta::find_scene slow] max], [sta::worst_slack_scene [sta::find_scene shift_slow] max]) < 0} {
   repair_timing -setup -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }

@@ -86,3 +86,12 @@ foreach {diode x y} $sinks {
   }
 }
 puts "antenna diodes: [expr { $diodes - $removed }] placed, $removed too far from their gate"
+
+# setup only
+# The flow's repair after global routing times both corners in one mode, where
+# clk_port takes the slow latency at the fast corner. Its hold repair is left
+# to the ECO stage, which times each corner in a mode of its own.
+rename ::repair_timing_helper ::repair_timing_both
+proc ::repair_timing_helper { args } {
+  repair_timing_both -setup {*}$args
+}

@@ -159,6 +159,11 @@ foreach name [lsort $gate_names] {
     lappend gate_old_nets [[$iterm getNet] getName]
   }
 }
+# The trunk nets run up to 1.7 mm and take the root net's double spacing.
+set trunk_rule [$root_net getNonDefaultRule]
+if { $trunk_rule eq "NULL" } {
+  error "post_cts: the root net [$root_net getName] has no non-default rule for the gate trunk"
+}
 set trunk_count 0
 foreach group [split_by_location $gate_clock_pins] {
   incr trunk_count
@@ -167,6 +172,7 @@ foreach group [split_by_location $gate_clock_pins] {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_gate_trunk_$trunk_count]
   set trunk_net [odb::dbNet_create $block clknet_gate_trunk_$trunk_count]
   $trunk_net setSigType CLOCK
+  $trunk_net setNonDefaultRule $trunk_rule
   [$buffer findITerm A] connect $root_net
   [$buffer findITerm X] connect $trunk_net
   $buffer setLocation [expr { round($x * $microns) }] [expr { round($y * $microns) }]
@@ -229,8 +235,6 @@ estimate_parasitics -placement
 # delay from the falling core edge through its toggle flop and pad.
 # One session holds both corners but a latency has no corner, so the slow
 # arrival is set early and late, which makes setup at the slow corner exact.
-# Fast hold would then read 5 ns short and draw hold buffers into the matched
-# data paths, so the flow leaves hold at the column pins to sign-off.
 set forwarded {}
 foreach clock [all_clocks] {
   set port [get_ports -quiet [get_full_name [get_property $clock sources]]]
@@ -250,7 +254,6 @@ foreach {clock port} $forwarded {
     set_clock_latency -source -$edge $latency $clock
   }
 }
-set_false_path -hold -to [get_ports {col*_data* col_load}]
 
 # clock buffer sizes
 # The tree builder puts its root buffer, buf_16, on every level, where most
@@ -421,5 +424,10 @@ for { set port 0 } { $port < 4 } { incr port } {
 }
 estimate_parasitics -placement
 
-repair_timing_helper
+# setup only
+# With both corners in one mode a generated clock takes the slow latency at
+# the fast corner too, so hold here reads up to 0.4 ns short on clk_port and
+# drew delay cells onto crossings whose launch clock is the later one. Hold is
+# repaired by the ECO stage, which times each corner in a mode of its own.
+repair_timing_helper -setup
 detailed_placement
