@@ -872,11 +872,121 @@ would add cells, so long nets get jumpers to a higher layer next to the gate, a 
 ratio is routed again alone with a wider margin, and port 0's flag gets two repeaters from the
 spare buffers of the groups on its way.
 
+Speed grade
+-----------
+
+From release 2.1 one die is signed off at two speeds. Mode ``func`` is the 120 MHz grade and mode
+``func132`` the 132 MHz grade, with a 33 MHz reference, a 66 MHz port clock and lanes at 6 UI a
+cycle (792 Mbps). The line keeps its 2,667 core cycles, which gives 49.5 kHz at 132 MHz. Scan
+shift stays at 30 MHz. The function, the pins, the die, the pad ring and every absolute budget are
+those of the 120 MHz grade: 2.9 ns at the receiver macro, 7.5 ns against the forwarded clock into
+10 pF at the column pins, and 250 ps setup and 50 ps hold uncertainty.
+
+.. csv-table::
+   :header: clock or bound, ``func``, ``func132``
+
+   ``clk_core``, 8.333 ns, 7.576 ns
+   "``clk_port``, ``clk_col0`` to ``clk_col3``", 16.667 ns, 15.152 ns
+   ``clk_ref``, 33.333 ns, 30.303 ns
+   "crossings, ``rst_n``, ``scan_in*``, ``test_mode``, ``scan_en``, ``lock``, ``fault``", 8.0 ns, 7.326 ns
+   forwarded clock after the launching port edge, 12.5 ns, 11.364 ns
+   column setup margin before the pad (less 7.5 ns), 5.0 ns, 3.864 ns
+
+``constraints/func132.sdc`` sets ``speed_grade`` to 132 and reads ``constraints/func.sdc``, which
+takes its periods from that grade. Each one-period bound is the core period less the setup
+uncertainty, and never more than the 8.0 ns that the specification allows for ``set_max_delay``,
+so the clock monitor's Gray-coded count is read within one step of the faster clock. Every
+``func132`` check is a ``func`` check on a shorter period with the same absolute budgets, so the
+132 MHz grade is the harder one. Synthesis, the flow's repairs and the ECO stage are driven by
+it, and ``func`` and ``shift`` are checked beside it in the ECO stage and by ``signoff``.
+
+Release 2.0 at 132 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --only crossings,timing`` with the ``func132`` mode was run on the final database of
+the run of record at 6813a1c (release 2.0, netlist equal to the hand-off manifest). The
+configuration reads, and crossings (10 of 10), constraints, exceptions, clocks and electrical pass
+in all three modes. Only setup in ``func132`` at slow fails.
+
+.. csv-table:: Release 2.0 in ``func132``, sign-off parasitics, ns
+   :header: corner, setup, failing endpoints, TNS, hold
+
+   slow, -0.508, 6 of 9579, -1.718, +0.062
+   typical, +1.744, 0, 0, +0.064
+   fast, +2.395, 0, 0, +0.046
+
+Hold, recovery and removal are those of ``func``, as expected for a shorter period on the same
+edges. The port skew of ``clk_port`` is 0.349 ns against a bar of 0.5 ns, the column pins keep
++1.66 ns of setup at slow, and the status pins +0.885 ns against their 7.326 ns bound.
+
+.. csv-table:: Failing endpoints of release 2.0 in ``func132`` at slow
+   :header: launch, capture, slack, class
+
+   ``u_clk_rst.lane_on_q[3]``, ``u_afe/lane_en[3]``, -0.312 ns, macro interface
+   ``u_col2.queue_count_q[2]``, "``u_col2.data[1]``, ``data[4]``, ``data[6]``", "-0.508, -0.363, -0.336 ns", ``clk_core`` to ``clk_port``
+   ``u_col1.queue_count_q[4]``, "``u_col1.data[6]``, ``data[4]``", "-0.138, -0.062 ns", ``clk_core`` to ``clk_port``
+
+Each of the five crossing paths runs through four ``sg13g2_dlygate4sd3_1`` hold cells (2.73 ns on
+the worst one) although its launch clock arrives after its capture clock (2.455 against 2.336 ns
+at slow on the worst one). A zero-cycle hold check between two branches of one root, with the
+later branch launching, needs no delay. The cells come from the flow's repairs after the clock
+tree and after global routing, which time slow and fast in one mode, where the generated
+``clk_port`` takes the slow latency at the fast corner. Without parasitics, the same database
+gives ``u_col1.data[9]`` a fast hold slack of -0.20 ns in a session with both corners in one mode
+and +0.20 ns in a session with the fast corner alone. The worst path also ends in an ``sg13g2_o21ai_1`` that drives
+100 fF at a slew of 1.03 ns (1.17 ns). The lane-enable path holds a 0.67 ns hold cell ahead of an
+``sg13g2_buf_1`` and an ``sg13g2_inv_1`` that each drive eight loads (0.47 and 0.90 ns).
+
+Measures
+~~~~~~~~
+
+.. list-table:: Measures of release 2.1
+   :header-rows: 1
+   :widths: 6 46 24 24
+
+   * - id
+     - measure
+     - estimate
+     - measured
+   * - S1
+     - The 132 MHz grade drives the flow: ABC maps at 7,576 ps, the flow reads ``func132`` for
+       its repairs, and the ECO stage repairs with ``func132`` at each corner and checks ``func``
+       and ``shift`` beside it. The own checks take the mode and the testbench period as
+       variables.
+     - every repair sees the 7.326 ns paths; a few more cells from synthesis
+     - not yet measured
+   * - S2
+     - Hold is repaired only where each corner has a mode of its own. The repairs after the
+       tree and after global routing fix setup only, and the ECO stage repairs hold for all nine
+       scenes on extracted parasitics.
+     - the four hold cells leave each crossing path (up to +2.7 ns); most of the 689 hold cells
+       of those two repairs are not drawn
+     - not yet measured
+   * - S3
+     - Lane enables. With S1 the setup repair sizes the two fanout-8 drivers, and with S2 the
+       hold cell stays only if single-corner timing needs it.
+     - -0.31 ns to about +0.5 ns
+     - not yet measured
+   * - S4
+     - Gate trunk nets with the root net's double spacing (design review P-4). The trunk is not
+       split, because the far gates' clock pins reach the insertion target already.
+     - a few hundredths of a nanosecond at the far gates
+     - not yet measured
+
+Left as they are, with their reasons:
+
+- The forwarded-clock taps of ports 0 and 2 stay on the gate output (design review P-6). Port
+  skew is judged against the same 0.5 ns bar in both modes, and 2.0 keeps 0.349 ns.
+- The longest ``clk_port`` branch (eleven ``sg13g2_buf_16`` stages to ``u_col1.data[0]``) is not
+  rebuilt. It sets the port skew above, and the column pins keep 1.66 ns at 132 MHz.
+- No RTL is pipelined. Every failing path but the lane enable carries four hold cells, and no
+  report asks for less logic depth. ``CDR_WINDOW_UI`` stays at 42 and the phase loop at 2 cycles.
+
 Sign-off
 --------
 
 The chip is judged by the installed ``signoff`` command with the specification's limits for
-level ``rumba_rx``, in modes func and shift. The project's own short scripts cover what the
+level ``rumba_rx``, in modes func, func132 and shift. The project's own short scripts cover what the
 command does not measure: the phase loop, standby power against full load, a scan shift
 simulation through every chain, a four-state reset simulation in which no control output is
 unknown after reset, a check of the placed floorplan against this plan (utilization, halo and
