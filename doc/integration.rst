@@ -7,6 +7,31 @@ the digital core at 120 MHz, eight line-buffer SRAMs and the receiver macro ``rx
 link format, registers, resets and standby are defined in *Rumba-RX interface*, and the
 floorplan, clocks and timing budgets in *Rumba-RX implementation plan*. Neither is repeated here.
 
+Speed grades
+------------
+
+One die is signed off at two speeds, and the reference clock alone sets the grade. No register or
+pin selects it, and the clock monitor judges the core clock by its cycle count in 32 reference
+cycles (120 to 136), which is 128 at both speeds.
+
+.. csv-table::
+   :header: figure, 120 MHz grade (``func``), 132 MHz grade (``func132``)
+
+   ``ref_clk``, 30 MHz (33.333 ns), 33 MHz (30.303 ns)
+   core clock from the receiver macro, 120 MHz, 132 MHz
+   link lanes, 720 Mbps, 792 Mbps
+   port clock and ``col<k>_clk``, 60 MHz, 66 MHz
+   line period, "2,667 core cycles, 45 kHz", "2,667 core cycles, 49.5 kHz"
+   scan shift, 30 MHz, 30 MHz
+   hand-off constraints, ``rumba_rx_func.sdc``, ``rumba_rx_func132.sdc``
+
+The chip's budgets are the same at both speeds. Whether a part can be used at 132 MHz also
+depends on the parts around it, which this block does not cover. The receiver macro's views carry
+the same 2.9 ns sample-bus and control budgets at both speeds, and its operation at 792 Mbps (PLL
+range, sampling and lane tolerance) must be confirmed by the macro's own characterization. Each
+column driver must take 66 MHz with the same 7.5 ns before the rising edge of ``col<k>_clk`` into
+10 pF, which its data sheet decides.
+
 Hand-off views
 --------------
 
@@ -21,7 +46,7 @@ from a clean checkout, then the sign-off command and the project's own checks on
    :header: view, target, file
 
    pad table, source file, "``flow/pad_table.csv``, and *Rumba-RX pad table*"
-   "constraints, modes func and shift", source files, "``constraints/func.sdc``, ``constraints/shift.sdc``"
+   "constraints, modes func, func132 and shift", source files, "``constraints/func.sdc``, ``constraints/func132.sdc``, ``constraints/shift.sdc``"
    receiver macro abstract and timing, source files, "``views/rx_afe.lef``, ``views/rx_afe_slow.lib``, ``_typ.lib``, ``_fast.lib``"
    synthesized netlist, ``make synth``, ``build/flow/results/ihp-sg13g2/rumba_rx/base/1_2_yosys.v``
    "routed netlist, SDC, SPEF", ``make eco``, "``FINAL/6_final.v``, ``6_final.sdc``, ``6_final.spef``"
@@ -184,12 +209,12 @@ leave through identical ``sg13g2_IOPadOut30mA`` pads, and their pad delays large
 .. csv-table::
    :header: figure, value
 
-   forwarded clock ``col<k>_clk``, "60 MHz (16.667 ns), 50% duty cycle, running only while the port sends"
-   data and ``col_load`` launch, "port clock edge, 12.5 ns before ``col<k>_clk`` rises"
-   next data change, 4.17 ns after the rising edge of ``col<k>_clk``
+   forwarded clock ``col<k>_clk``, "60 MHz (16.667 ns) or 66 MHz (15.152 ns), 50% duty cycle, running only while the port sends"
+   data and ``col_load`` launch, "port clock edge, one and a half core periods (12.5 or 11.364 ns) before ``col<k>_clk`` rises"
+   next data change, 4.17 or 3.79 ns after the rising edge of ``col<k>_clk``
    output delay against ``clk_col<k>``, "7.5 ns maximum, 0 ns minimum"
    board load, "10 pF on each column pin, ``col<k>_clk`` and ``col_load`` included"
-   margin by design, "5.0 ns setup, 4.17 ns hold, less about 0.5 ns of OCV each (estimate)"
+   margin by design, "5.0 ns setup and 4.17 ns hold at 120 MHz, 3.86 and 3.79 ns at 132 MHz, less about 0.5 ns of OCV each (estimate)"
    sign-off slack after routing and the ECO stage, "+2.68 ns setup (``col2_data[0]``, slow), +3.75 ns hold (``col_load``, slow), +3.78 ns hold (fast)"
 
 ``col_load`` is shared by the four column drivers, and its 10 pF must cover all four inputs and
@@ -205,7 +230,7 @@ Status, reset and reference clock
 .. csv-table::
    :header: pin, assumption in the constraints, timing
 
-   "``lock``, ``fault``", "5 pF, one CMOS input on the module with its trace", "static levels, 8 ns bound from register to pin, no hold check"
+   "``lock``, ``fault``", "5 pF, one CMOS input on the module with its trace", "static levels, bound from register to pin of 8 ns (7.326 ns at 132 MHz), no hold check"
    ``ref_clk``, driven like ``sg13g2_buf_4``, "33.333 ns, 50%, asynchronous to the link"
    ``rst_n``, driven like ``sg13g2_buf_4``, "asynchronous, released through a synchronizer in each domain"
    "``test_mode``, ``scan_en``", driven like ``sg13g2_buf_4``, held low in func
