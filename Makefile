@@ -452,6 +452,46 @@ hold-buffers:
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/hold_buffers.tcl > $(HOLD_REPORTS)/func_$(corner).log 2>&1 || exit 1;)
 	sed -n '/^kind/,/^$$/p' $(HOLD_REPORTS)/func_fast.rpt
 
+# setup and hold of a final database by path class in a speed grade's mode and
+# in the release's own, and its hold and repair buffers by the flow session
+# that added them and by cause, one corner a session on the sign-off parasitics
+# The hold cells are timed in the grade's mode and in shift, with and without
+# their delay. Each session is named by the stage database that it wrote.
+CENSUS_ODB ?= $(RELEASE_FINAL)/6_final.odb
+CENSUS_STAGE_DIR ?= $(RESULTS)
+CENSUS_SPEF_DIR ?= $(RELEASE_SIGNOFF)/parasitics
+CENSUS_MODE ?= func132
+CENSUS_BASELINE ?= func
+CENSUS_REPORTS ?= $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/census
+CENSUS_CORNERS = slow typ fast
+CENSUS_SESSIONS = floorplan:2_floorplan global_placement:3_3_place_gp placement_repair:3_4_place_resized \
+                  tree:4_1_cts global_route:5_1_grt routing:6_final
+CENSUS_STAGES = $(foreach session,$(CENSUS_SESSIONS),$(call census_word,$(session),1) \
+                  $(CENSUS_STAGE_DIR)/$(call census_word,$(session),2).odb)
+CENSUS_RUNS = $(foreach corner,$(CENSUS_CORNERS),$(CENSUS_MODE):$(corner):1 $(CENSUS_BASELINE):$(corner):0 shift:$(corner):1)
+census_word = $(word $(2),$(subst :, ,$(1)))
+census_spef = $(CENSUS_SPEF_DIR)/$(filter $(1)_%,$(SIGNOFF_CORNERS)).spef
+census_name = $(CENSUS_REPORTS)/$(call census_word,$(1),1)_$(call census_word,$(1),2)
+
+.PHONY: grade-census
+grade-census:
+	ls $(CENSUS_ODB) $(foreach corner,$(CENSUS_CORNERS),$(call census_spef,$(corner))) \
+	  $(filter %.odb,$(CENSUS_STAGES)) \
+	  $(foreach mode,$(CENSUS_MODE) $(CENSUS_BASELINE) shift,constraints/$(mode).sdc)
+	mkdir -p $(CENSUS_REPORTS)
+	rm -f $(CENSUS_REPORTS)/*.tsv $(CENSUS_REPORTS)/*.part $(CENSUS_REPORTS)/census.txt
+	$(foreach run,$(CENSUS_RUNS), \
+	  CENSUS_MODE=$(call census_word,$(run),1) CENSUS_CORNER=$(call census_word,$(run),2) \
+	  CENSUS_CELLS=$(call census_word,$(run),3) CENSUS_LIBS="$(LIBS_$(call census_word,$(run),2))" \
+	  CENSUS_ODB=$(CENSUS_ODB) CENSUS_SPEF=$(call census_spef,$(call census_word,$(run),2)) \
+	  CENSUS_SDC=constraints/$(call census_word,$(run),1).sdc CENSUS_STAGES="$(CENSUS_STAGES)" \
+	  CENSUS_LAST_SESSION=eco CENSUS_TABLE=$(call census_name,$(run)).tsv \
+	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/grade_census.tcl > $(call census_name,$(run)).log 2>&1 \
+	  || { tail -n 20 $(call census_name,$(run)).log; exit 1; };)
+	python3 scripts/grade_census.py --reports $(CENSUS_REPORTS) --mode $(CENSUS_MODE) \
+	  --baseline $(CENSUS_BASELINE) --corners $(CENSUS_CORNERS) --margin $(ECO_HOLD_MARGIN) \
+	  --out $(CENSUS_REPORTS)/census.txt
+
 # continuous integration
 .PHONY: check-cases power ci-signoff ci-early ci
 ci: check-cases pads ci-signoff ci-place ci-floorplan-check ci-early

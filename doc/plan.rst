@@ -915,9 +915,12 @@ in all three modes. Only setup in ``func132`` at slow fails.
    typical, +1.744, 0, 0, +0.064
    fast, +2.395, 0, 0, +0.046
 
-Hold, recovery and removal are those of ``func``, as expected for a shorter period on the same
-edges. The port skew of ``clk_port`` is 0.349 ns against a bar of 0.5 ns, the column pins keep
-+1.66 ns of setup at slow, and the status pins +0.885 ns against their 7.326 ns bound.
+Hold and removal are those of ``func``, because the shorter period keeps the same edges. Two
+checks lose half a core period (0.379 ns): the recovery of the forwarded clock's toggle flop, a
+half-period check (+2.533 to +2.154 ns at slow), and the hold at the column pins (+4.131 to
++3.752 ns at slow). The column pins lose one and a half core periods of setup (+2.758 to
++1.622 ns at ``col1_data[0]``). The port skew of ``clk_port`` is 0.349 ns against a bar of 0.5 ns,
+and the status pins keep +0.885 ns against their 7.326 ns bound.
 
 .. csv-table:: Failing endpoints of release 2.0 in ``func132`` at slow
    :header: launch, capture, slack, class
@@ -959,8 +962,8 @@ Measures
      - Hold is repaired only where each corner has a mode of its own. The repairs after the
        tree and after global routing fix setup only, and the ECO stage repairs hold for all nine
        scenes on extracted parasitics.
-     - the four hold cells leave each crossing path (up to +2.7 ns); most of the 689 hold cells
-       of those two repairs are not drawn
+     - the four hold cells leave each crossing path (up to +2.7 ns); the real misses move to the
+       ECO stage, 777 endpoints at fast and about 550 cells by single-corner timing of 2.0
      - not yet measured
    * - S3
      - Lane enables. With S1 the setup repair sizes the two fanout-8 drivers, and with S2 the
@@ -978,7 +981,7 @@ Left as they are, with their reasons:
 - The forwarded-clock taps of ports 0 and 2 stay on the gate output (design review P-6). Port
   skew is judged against the same 0.5 ns bar in both modes, and 2.0 keeps 0.349 ns.
 - The longest ``clk_port`` branch (eleven ``sg13g2_buf_16`` stages to ``u_col1.data[0]``) is not
-  rebuilt. It sets the port skew above, and the column pins keep 1.66 ns at 132 MHz.
+  rebuilt. It sets the port skew above, and the column pins keep 1.62 ns at 132 MHz.
 - No RTL is pipelined. Every failing path but the lane enable carries four hold cells, and no
   report asks for less logic depth. ``CDR_WINDOW_UI`` stays at 42 and the phase loop at 2 cycles.
 
