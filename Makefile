@@ -34,6 +34,22 @@ place: floorplan
 
 cts: place
 	$(ORFS) cts
+	$(MAKE) $(RESULTS)/4_2_cts_hold.odb
+
+# hold repair after the tree, in a session of its own with a mode for each
+# corner, whose database then stands in for the flow's copy of the tree step's
+HOLD_LOGS = $(BUILD)/logs/ihp-sg13g2/rumba_rx/base
+HOLD_MARGIN ?= 0.05
+
+$(RESULTS)/4_2_cts_hold.odb: $(RESULTS)/4_1_cts.odb flow/hold.tcl constraints/func.sdc constraints/func132.sdc \
+                             constraints/shift.sdc
+	HOLD_INPUT=$< HOLD_OUTPUT=$@ HOLD_PLATFORM_DIR=$(PLATFORM_DIR) \
+	  HOLD_LIBS_slow="$(LIBS_slow)" HOLD_LIBS_fast="$(LIBS_fast)" HOLD_DONT_USE="$(DONT_USE)" \
+	  HOLD_MARGIN=$(HOLD_MARGIN) NUM_CORES=$(NUM_CORES) \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/hold.tcl > $(HOLD_LOGS)/4_2_cts_hold.log 2>&1 \
+	  || { tail -n 20 $(HOLD_LOGS)/4_2_cts_hold.log; exit 1; }
+	grep "^hold:" $(HOLD_LOGS)/4_2_cts_hold.log
+	cp $@ $(RESULTS)/4_cts.odb
 
 route: cts
 	$(ORFS) route
@@ -66,6 +82,7 @@ ECO_SOURCE ?= $(RESULTS)
 ECO_VARIANT ?= eco
 ECO_WORK ?= $(BUILD)
 ECO_HOLD_MARGIN ?= 0.05
+ECO_SETUP_MARGIN ?= 0.2
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/rumba_rx/$(ECO_VARIANT)
 ECO_LOGS = $(ECO_WORK)/logs/ihp-sg13g2/rumba_rx/$(ECO_VARIANT)
 ECO_REPORTS = $(ECO_WORK)/reports/ihp-sg13g2/rumba_rx/$(ECO_VARIANT)
@@ -84,7 +101,8 @@ eco:
 	  ECO_LIBS_slow="$(LIBS_slow)" ECO_LIBS_fast="$(LIBS_fast)" ECO_LIBS_typ="$(LIBS_typ)" \
 	  ECO_PLATFORM_DIR=$(PLATFORM_DIR) \
 	  ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
-	  ECO_DONT_USE="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) NUM_CORES=$(NUM_CORES) \
+	  ECO_DONT_USE="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  NUM_CORES=$(NUM_CORES) \
 	  openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
 	  || { tail -n 20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
 	grep "^eco:" $(ECO_LOGS)/6_0_eco.log

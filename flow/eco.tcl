@@ -398,8 +398,11 @@ proc hold_cells {} {
 hold_cells
 
 # setup
-if {min([sta::worst_slack_scene [sta::find_scene slow] max], [sta::worst_slack_scene [sta::find_scene shift_slow] max]) < 0} {
-  repair_timing -setup -skip_buffer_removal -verbose
+# Routing the whole design again cost the worst path 0.13 ns in 2.0, so setup
+# is repaired to a margin that covers it.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+if {min([sta::worst_slack_scene [sta::find_scene slow] max], [sta::worst_slack_scene [sta::find_scene shift_slow] max]) < $setup_margin * 1e-9} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 

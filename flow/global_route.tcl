@@ -89,8 +89,8 @@ puts "antenna diodes: [expr { $diodes - $removed }] placed, $removed too far fro
 
 # setup only
 # The flow's repair after global routing times both corners in one mode, where
-# clk_port takes the slow latency at the fast corner. Its hold repair is left
-# to the ECO stage, which times each corner in a mode of its own.
+# clk_port takes the slow latency at the fast corner. Hold that routing adds is
+# left to the ECO stage, which times each corner in a mode of its own.
 rename ::repair_timing_helper ::repair_timing_both
 proc ::repair_timing_helper { args } {
   repair_timing_both -setup {*}$args

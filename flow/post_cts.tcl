@@ -159,11 +159,14 @@ foreach name [lsort $gate_names] {
     lappend gate_old_nets [[$iterm getNet] getName]
   }
 }
-# The trunk nets run up to 1.7 mm and take the root net's double spacing.
+# The trunk nets run up to 1.7 mm and take the root net's double spacing, as
+# does the receiver's clock output on its 1.7 mm to the root mux. That net
+# came out at 0.185 to 0.205 pF at slow against the macro pin's 0.2 pF limit.
 set trunk_rule [$root_net getNonDefaultRule]
 if { $trunk_rule eq "NULL" } {
   error "post_cts: the root net [$root_net getName] has no non-default rule for the gate trunk"
 }
+[[$root_mux findITerm A0] getNet] setNonDefaultRule $trunk_rule
 set trunk_count 0
 foreach group [split_by_location $gate_clock_pins] {
   incr trunk_count
@@ -428,6 +431,6 @@ estimate_parasitics -placement
 # With both corners in one mode a generated clock takes the slow latency at
 # the fast corner too, so hold here reads up to 0.4 ns short on clk_port and
 # drew delay cells onto crossings whose launch clock is the later one. Hold is
-# repaired by the ECO stage, which times each corner in a mode of its own.
+# repaired next in a session with a mode for each corner (hold.tcl).
 repair_timing_helper -setup
 detailed_placement
