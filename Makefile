@@ -202,19 +202,27 @@ views:
 	ls $(CHIP_VIEWS)/rumba_rx.lef $(foreach corner,$(VIEW_CORNERS),$(CHIP_VIEWS)/rumba_rx_$(corner).lib)
 
 # hand-off views of the final database and the sign-off run, with a manifest
+# An SDC that sources another by a path relative to itself no longer finds it
+# once renamed in the hand-off, so each mode's SDC is written out whole first.
 HANDOFF ?= $(CURDIR)/build/handoff
+HANDOFF_SDC ?= $(CURDIR)/build/handoff_sdc
 SIGNOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-SIGNOFF_MODES = func shift
+SIGNOFF_MODES = func func132 shift
 
-.PHONY: handoff
-handoff: views
+.PHONY: handoff handoff-sdc
+handoff-sdc:
+	mkdir -p $(HANDOFF_SDC)
+	$(foreach mode,$(SIGNOFF_MODES), \
+	  python3 scripts/whole_sdc.py $(call mode_sdc,$(mode)) --out $(HANDOFF_SDC)/$(mode).sdc || exit 1;)
+
+handoff: views handoff-sdc
 	python3 scripts/handoff.py --out $(HANDOFF) \
 	  rumba_rx.gds=$(RELEASE_FINAL)/rumba_rx.gds \
 	  rumba_rx.v=$(RELEASE_FINAL)/6_final.v \
 	  rumba_rx.lef=$(CHIP_VIEWS)/rumba_rx.lef \
 	  $(foreach corner,$(VIEW_CORNERS),rumba_rx_$(corner).lib=$(CHIP_VIEWS)/rumba_rx_$(corner).lib) \
 	  $(foreach corner,$(SIGNOFF_CORNERS),rumba_rx_$(corner).spef=$(RELEASE_SIGNOFF)/parasitics/$(corner).spef) \
-	  $(foreach mode,$(SIGNOFF_MODES),rumba_rx_$(mode).sdc=constraints/$(mode).sdc)
+	  $(foreach mode,$(SIGNOFF_MODES),rumba_rx_$(mode).sdc=$(HANDOFF_SDC)/$(mode).sdc)
 
 # SPARES_USED names the connection table of a change, whose spares are then
 # checked as connected and no longer as free
@@ -232,9 +240,15 @@ spares:
 	mkdir -p $(dir $(SPARE_TABLE))
 	openroad -exit -no_splash -python scripts/spare_table.py --odb $(RESULTS)/$(STAGE).odb --out $(SPARE_TABLE)
 
+# modes of the own timing checks, CHECK_MODE for a check of one mode and
+# CHECK_MODES for those that go through several
+CHECK_MODE ?= func
+CHECK_MODES ?= func func132 shift
+mode_sdc = $(or $(wildcard constraints/$(1).sdc),$(error mode $(1) has no constraints/$(1).sdc))
+
 # constraints, macros and supplies of the placed chip, one session a mode
 CHECK_ODB ?= $(RESULTS)/3_place.odb
-CHECK_SDCS ?= constraints/func.sdc constraints/shift.sdc
+CHECK_SDCS ?= $(foreach mode,$(CHECK_MODES),$(call mode_sdc,$(mode)))
 check-placed:
 	$(foreach sdc,$(CHECK_SDCS), \
 	  CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(sdc) CHECK_LIBS="$(LIBS_slow)" \
@@ -270,10 +284,11 @@ IMAGE_NETS ?=
 IMAGE_USED_SPARES ?=
 timing:
 	mkdir -p $(TIMING_REPORTS)
-	$(foreach mode,func shift,$(foreach corner,slow fast, \
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,slow fast, \
+	  echo "timing in mode $(mode) at $(corner), $(STAGE)" > $(TIMING_REPORTS)/$(STAGE)_$(mode)_$(corner).rpt; \
 	  TIMING_MODE=$(mode) TIMING_CORNER=$(corner) TIMING_STAGE=$(STAGE) TIMING_LIBS="$(LIBS_$(corner))" \
-	  TIMING_ODB=$(RESULTS)/$(STAGE).odb TIMING_SPEF=$(SPEF) TIMING_SDC=constraints/$(mode).sdc FLOW_HOME=$(FLOW_HOME) \
-	  openroad -exit -no_splash flow/mode_timing.tcl > $(TIMING_REPORTS)/$(STAGE)_$(mode)_$(corner).rpt 2>&1 || exit 1;))
+	  TIMING_ODB=$(RESULTS)/$(STAGE).odb TIMING_SPEF=$(SPEF) TIMING_SDC=$(call mode_sdc,$(mode)) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash flow/mode_timing.tcl >> $(TIMING_REPORTS)/$(STAGE)_$(mode)_$(corner).rpt 2>&1 || exit 1;))
 
 image:
 	echo "read_db $(RESULTS)/$(STAGE).odb; write_def $(BUILD)/$(STAGE).def" | openroad -exit -no_splash
@@ -329,11 +344,13 @@ pads:
 	git diff --exit-code --stat -- doc/pads.rst
 
 # standby against full-load standard-cell power, on the synthesized RTL or,
-# with POWER_STAGE set, on that stage's netlist and parasitics
+# with POWER_STAGE set, on that stage's netlist and parasitics, at the
+# reference period of a speed grade
 POWER_STAGE ?=
+POWER_PERIOD ?= 33.333
 POWER_WORK ?= $(CURDIR)/build/power
 power:
-	python3 scripts/power/standby_check.py --work $(POWER_WORK) \
+	python3 scripts/power/standby_check.py --work $(POWER_WORK) --period $(POWER_PERIOD) \
 	  $(if $(POWER_STAGE),--netlist $(RESULTS)/$(POWER_STAGE).v --odb $(RESULTS)/$(POWER_STAGE).odb \
 	    --spef $(RESULTS)/$(POWER_STAGE).spef)
 
@@ -344,7 +361,8 @@ BREAKDOWN_OUT ?=
 
 .PHONY: power-breakdown
 power-breakdown:
-	python3 scripts/power/breakdown.py --work $(POWER_WORK) --netlist $(RESULTS)/$(BREAKDOWN_STAGE).v \
+	python3 scripts/power/breakdown.py --work $(POWER_WORK) --period $(POWER_PERIOD) \
+	  --netlist $(RESULTS)/$(BREAKDOWN_STAGE).v \
 	  --odb $(RESULTS)/$(BREAKDOWN_STAGE).odb --spef $(RESULTS)/$(BREAKDOWN_STAGE).spef \
 	  $(if $(BREAKDOWN_OUT),--out $(BREAKDOWN_OUT))
 
@@ -360,11 +378,11 @@ CLOCK_FANOUT_MAX ?= 8
 clock-tree:
 	mkdir -p $(CLOCK_REPORTS)
 	failed=0; $(foreach corner,slow fast, \
-	  CLOCK_CORNER=$(corner) CLOCK_LIBS="$(LIBS_$(corner))" CLOCK_ODB=$(RESULTS)/$(CLOCK_STAGE).odb \
-	  CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=constraints/func.sdc \
+	  CLOCK_MODE=$(CHECK_MODE) CLOCK_CORNER=$(corner) CLOCK_LIBS="$(LIBS_$(corner))" CLOCK_ODB=$(RESULTS)/$(CLOCK_STAGE).odb \
+	  CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(call mode_sdc,$(CHECK_MODE)) \
 	  CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_FANOUT_MAX=$(CLOCK_FANOUT_MAX) \
-	  openroad -exit -no_splash scripts/clock_tree.tcl > $(CLOCK_REPORTS)/$(CLOCK_STAGE)_$(corner).rpt 2>&1 || failed=1; \
-	  sed -n '/^clock tree at/p; /^Error/p; /^\[ERROR/p; /^insertion/,$$p' $(CLOCK_REPORTS)/$(CLOCK_STAGE)_$(corner).rpt;) test $$failed = 0
+	  openroad -exit -no_splash scripts/clock_tree.tcl > $(CLOCK_REPORTS)/$(CLOCK_STAGE)_$(CHECK_MODE)_$(corner).rpt 2>&1 || failed=1; \
+	  sed -n '/^clock tree /p; /^Error/p; /^\[ERROR/p; /^insertion/,$$p' $(CLOCK_REPORTS)/$(CLOCK_STAGE)_$(CHECK_MODE)_$(corner).rpt;) test $$failed = 0
 
 # sign-off checks that need only the sources
 SIGNOFF_JOBS ?= 4
@@ -379,8 +397,13 @@ ci-early: ci-place
 # and fill are added. Sign-off and the own checks then run side by side, and the
 # views are handed off. The target fails if any step failed; every step runs.
 FINAL = $(BUILD)/results/ihp-sg13g2/rumba_rx/$(ECO_VARIANT)
-FINAL_CHECKS = reset-x-final phase-loop-final scan-shift macro-timing check-floorplan \
-               check-layers clock-tree power ir gatesim-final antenna-strict spares
+FINAL_CHECKS = reset-x-final phase-loop-final scan-shift check-floorplan check-layers \
+               antenna-strict spares
+FINAL_ARGS = RESULTS=$(FINAL) STAGE=6_final SPEF=$(FINAL)/6_final.spef POWER_STAGE=6_final CLOCK_STAGE=6_final
+
+# checks that run once for each speed grade, as mode:reference period
+GRADE_CHECKS = macro-timing clock-tree ir power gatesim-final
+SPEED_GRADES = func:33.333 func132:30.303
 SIGNOFF_OUT ?= build/signoff/rumba_rx
 SIGNOFF_BUILD = -D build=$(patsubst $(CURDIR)/%,%,$(BUILD))
 
@@ -403,11 +426,16 @@ signoff: gds
 final-checks:
 	failed=""; \
 	for check in $(FINAL_CHECKS); do \
-	  $(MAKE) $$check RESULTS=$(FINAL) STAGE=6_final SPEF=$(FINAL)/6_final.spef POWER_STAGE=6_final \
-	    CLOCK_STAGE=6_final || failed="$$failed $$check"; \
+	  $(MAKE) $$check $(FINAL_ARGS) || failed="$$failed $$check"; \
+	done; \
+	for grade in $(SPEED_GRADES); do \
+	  for check in $(GRADE_CHECKS); do \
+	    $(MAKE) $$check $(FINAL_ARGS) CHECK_MODE=$${grade%:*} POWER_PERIOD=$${grade#*:} GATESIM_PERIOD=$${grade#*:} \
+	      || failed="$$failed $$check($${grade%:*})"; \
+	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed: $(FINAL_CHECKS)"
+	echo "own checks passed: $(FINAL_CHECKS), and $(GRADE_CHECKS) in $(SPEED_GRADES)"
 
 # worst setup and hold path of each mode and corner of the released chip, and
 # the hold buffers that the ECO stage put into the base, each on its sign-off
@@ -419,12 +447,12 @@ spef_of = $(SIGNOFF_OUT)/parasitics/$(filter $(1)_%,$(SIGNOFF_CORNERS)).spef
 .PHONY: worst-paths hold-buffers
 worst-paths:
 	mkdir -p $(PATHS_REPORTS)
-	$(foreach mode,func shift,$(foreach corner,slow fast, \
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,slow fast, \
 	  PATHS_MODE=$(mode) PATHS_CORNER=$(corner) PATHS_LIBS="$(LIBS_$(corner))" PATHS_ODB=$(RELEASE_FINAL)/6_final.odb \
-	  PATHS_SPEF=$(RELEASE_SIGNOFF)/parasitics/$(filter $(corner)_%,$(SIGNOFF_CORNERS)).spef PATHS_SDC=constraints/$(mode).sdc \
+	  PATHS_SPEF=$(RELEASE_SIGNOFF)/parasitics/$(filter $(corner)_%,$(SIGNOFF_CORNERS)).spef PATHS_SDC=$(call mode_sdc,$(mode)) \
 	  PATHS_REPORT=$(PATHS_REPORTS)/$(mode)_$(corner).rpt \
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/worst_paths.tcl > $(PATHS_REPORTS)/$(mode)_$(corner).log 2>&1 || exit 1;))
-	grep -h " slack " $(PATHS_REPORTS)/*.log
+	grep -h " slack " $(foreach mode,$(CHECK_MODES),$(PATHS_REPORTS)/$(mode)_*.log)
 
 # hold and setup slack of every scan chain link at the fast corner, with the
 # worst link and every link between logic regions, on the sign-off parasitics
@@ -433,12 +461,12 @@ LINKS_REPORTS ?= $(CURDIR)/build/chain_links/$(RELEASE_VARIANT)
 .PHONY: chain-links
 chain-links:
 	mkdir -p $(LINKS_REPORTS)
-	$(foreach mode,func shift, \
+	$(foreach mode,$(CHECK_MODES), \
 	  LINKS_MODE=$(mode) LINKS_CORNER=fast LINKS_LIBS="$(LIBS_fast)" LINKS_ODB=$(RELEASE_FINAL)/6_final.odb \
-	  LINKS_SPEF=$(RELEASE_SIGNOFF)/parasitics/$(filter fast_%,$(SIGNOFF_CORNERS)).spef LINKS_SDC=constraints/$(mode).sdc \
+	  LINKS_SPEF=$(RELEASE_SIGNOFF)/parasitics/$(filter fast_%,$(SIGNOFF_CORNERS)).spef LINKS_SDC=$(call mode_sdc,$(mode)) \
 	  LINKS_REPORT=$(LINKS_REPORTS)/$(mode)_fast.rpt \
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/chain_links.tcl > $(LINKS_REPORTS)/$(mode)_fast.log 2>&1 || exit 1;)
-	grep -h "^worst" $(LINKS_REPORTS)/*.log
+	grep -h "^worst" $(foreach mode,$(CHECK_MODES),$(LINKS_REPORTS)/$(mode)_fast.log)
 
 # a rebuilt release against its hand-off manifest under releases/
 # The netlist and the sign-off parasitics of the three corners must carry the
@@ -464,11 +492,11 @@ release-check:
 hold-buffers:
 	mkdir -p $(HOLD_REPORTS)
 	$(foreach corner,fast slow, \
-	  HOLD_MODE=func HOLD_CORNER=$(corner) HOLD_LIBS="$(LIBS_$(corner))" HOLD_ODB=$(FINAL)/6_final.odb \
-	  HOLD_BASE=$(RESULTS)/6_final.odb HOLD_SPEF=$(call spef_of,$(corner)) HOLD_SDC=constraints/func.sdc \
-	  HOLD_REPORT=$(HOLD_REPORTS)/func_$(corner).rpt \
-	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/hold_buffers.tcl > $(HOLD_REPORTS)/func_$(corner).log 2>&1 || exit 1;)
-	sed -n '/^kind/,/^$$/p' $(HOLD_REPORTS)/func_fast.rpt
+	  HOLD_MODE=$(CHECK_MODE) HOLD_CORNER=$(corner) HOLD_LIBS="$(LIBS_$(corner))" HOLD_ODB=$(FINAL)/6_final.odb \
+	  HOLD_BASE=$(RESULTS)/6_final.odb HOLD_SPEF=$(call spef_of,$(corner)) HOLD_SDC=$(call mode_sdc,$(CHECK_MODE)) \
+	  HOLD_REPORT=$(HOLD_REPORTS)/$(CHECK_MODE)_$(corner).rpt \
+	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/hold_buffers.tcl > $(HOLD_REPORTS)/$(CHECK_MODE)_$(corner).log 2>&1 || exit 1;)
+	sed -n '/^kind/,/^$$/p' $(HOLD_REPORTS)/$(CHECK_MODE)_fast.rpt
 
 # setup and hold of a final database by path class in a speed grade's mode and
 # in the release's own, and its hold and repair buffers by the flow session
@@ -533,13 +561,22 @@ phase-loop-final:
 	python3 scripts/phase_loop.py --netlist $(RESULTS)/6_final.v --build $(PHASE_LOOP_BUILD)
 
 # every testbench run on the routed netlist, with the kit's cell and pad models
-# and the testbench's SRAM model
+# and the testbench's SRAM model, at the reference period of a speed grade
 NETLIST ?= $(RESULTS)/6_final.v
+GATESIM_PERIOD ?= 33.333
 GATESIM_WORK ?= $(CURDIR)/build/gatefinal
 
 .PHONY: gatesim-final
 gatesim-final:
-	python3 scripts/gatesim/run.py --netlist $(NETLIST) --work $(GATESIM_WORK) --jobs 3
+	python3 scripts/gatesim/run.py --netlist $(NETLIST) --period $(GATESIM_PERIOD) --work $(GATESIM_WORK) --jobs 3
+
+# the testbench's runs of design.json on the RTL, with the same models
+BENCH_PERIOD ?= 33.333
+BENCH_WORK ?= $(CURDIR)/build/bench_rtl
+
+.PHONY: bench-rtl
+bench-rtl:
+	python3 scripts/gatesim/run.py --rtl --period $(BENCH_PERIOD) --work $(BENCH_WORK) --jobs 3
 
 # scan shift through every chain, and macro interface timing by corner
 .PHONY: scan-shift macro-timing
@@ -551,12 +588,13 @@ MACRO_REPORTS = $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/macro
 macro-timing:
 	mkdir -p $(MACRO_REPORTS)
 	failed=0; $(foreach corner,slow fast, \
-	  MACRO_CORNER=$(corner) MACRO_STAGE=$(STAGE) MACRO_LIBS="$(LIBS_$(corner))" \
-	  MACRO_ODB=$(RESULTS)/$(STAGE).odb MACRO_SPEF=$(SPEF) MACRO_REPORT=$(MACRO_REPORTS)/$(STAGE)_$(corner).rpt FLOW_HOME=$(FLOW_HOME) \
+	  MACRO_MODE=$(CHECK_MODE) MACRO_SDC=$(call mode_sdc,$(CHECK_MODE)) MACRO_CORNER=$(corner) MACRO_STAGE=$(STAGE) \
+	  MACRO_LIBS="$(LIBS_$(corner))" MACRO_ODB=$(RESULTS)/$(STAGE).odb MACRO_SPEF=$(SPEF) \
+	  MACRO_REPORT=$(MACRO_REPORTS)/$(STAGE)_$(CHECK_MODE)_$(corner).rpt FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash scripts/macro_timing.tcl || failed=1;) test $$failed = 0
 
 # static drop of the core grid, fed only at the south and west supply pads
-IR_REPORTS = $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/ir
+IR_REPORTS = $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/ir/$(CHECK_MODE)
 IR_ACTIVITY ?= 0.12
 LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20V_25C.lib \
            views/rx_afe_typ.lib $(IO_LIB)_typ_1p2V_3p3V_25C.lib
@@ -564,7 +602,8 @@ LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)_typ_
 .PHONY: ir
 ir:
 	mkdir -p $(IR_REPORTS)
-	IR_ODB=$(RESULTS)/$(STAGE).odb IR_SDC=constraints/func.sdc IR_LIBS="$(LIBS_typ)" IR_ACTIVITY=$(IR_ACTIVITY) \
+	echo "ir drop in mode $(CHECK_MODE), $(STAGE), activity $(IR_ACTIVITY)" > $(IR_REPORTS)/ir.log
+	IR_ODB=$(RESULTS)/$(STAGE).odb IR_SDC=$(call mode_sdc,$(CHECK_MODE)) IR_LIBS="$(LIBS_typ)" IR_ACTIVITY=$(IR_ACTIVITY) \
 	  IR_REPORTS=$(IR_REPORTS) PAD_TABLE=flow/pad_table.csv FLOW_HOME=$(FLOW_HOME) \
-	  openroad -exit -no_splash flow/ir_drop.tcl > $(IR_REPORTS)/ir.log 2>&1; \
+	  openroad -exit -no_splash flow/ir_drop.tcl >> $(IR_REPORTS)/ir.log 2>&1; \
 	  status=$$?; grep -h "^power at\|feed points\|^ir \|ERROR" $(IR_REPORTS)/ir.log; exit $$status

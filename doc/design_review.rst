@@ -291,3 +291,71 @@ databases with and without it (rows P-4 to P-8).
      - The flow appends a number to the names of the clock buffers that it inserts (``clkbuf_root7285``), so the floorplan check never found ``clkbuf_root`` and did not hold the spare flops to dont_touch after the tree.
      - The check finds the root buffer by prefix. It passes on the final database of the run at e6cd15a and fails when one spare flop's dont_touch is cleared.
      - ``make check-floorplan``
+
+Release 2.1: speed grade
+------------------------
+
+The plan of release 2.1, one die signed off at 120 MHz in ``func`` and at 132 MHz in ``func132``,
+was reviewed by reading against the requirements and the released design (SR-1 to SR-5). The
+section Speed grade of *Rumba-RX implementation plan*, with its measures and the changed
+constraints and flow scripts, was then reviewed by a reviewer with no part in it, through the
+crossing in both modes at slow and fast, hold at fast on the column and port branches, scan
+capture and shift at 30 MHz, the lane enables, the phase loop, standby entry and exit, a reset in
+mid-traffic with an access in the first cycle after it, the forwarded clock's phase at 66 MHz,
+and the constraints as each mode reads them (SR-6 to SR-9). The testbench's thirteen runs passed
+at 30.303 ns on the RTL in that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 36 14
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SR-1
+     - high
+     - ``design.json`` already lists the twelve testbench runs that ``signoff`` accepts, so a run added at ``+period_ns=30.303`` fails the design check, and the own power check fixes the period at 33.333 ns.
+     - ``design.json`` keeps its twelve runs. The RTL runs, ``make gatesim-final`` and ``make power`` take the period as an option, and the run record names each run at 30.303 ns.
+     - ``make bench-rtl``, ``make gatesim-final`` and ``make power`` at both periods
+   * - SR-2
+     - high
+     - Synthesis (ABC at 8,333 ps), the flow's repairs, the ECO stage and the own checks read only ``func.sdc``, so no repair sees 7.576 ns and the +0.249 ns of 2.0 becomes about -0.51 ns.
+     - The 132 MHz grade drives synthesis, every repair and the ECO stage, with ``func`` and ``shift`` checked beside it (S1). Each own check takes the mode.
+     - ``signoff`` slack in the three modes at every corner, own checks in ``func132``
+   * - SR-3
+     - medium
+     - ``func.sdc`` bounds the crossings, ``rst_n``, the scan inputs, the test pins and the status outputs at 8.0 ns, more than one 7.576 ns period, and the specification's ``max_delay_ns`` has no mode, so a copied bound would pass while the clock monitor's Gray count could be read across two steps.
+     - Each such bound is the core period less the setup uncertainty and at most 8.0 ns: 7.326 ns at 132 MHz.
+     - ``signoff`` sdc and slack in ``func132`` (the constraints as read)
+   * - SR-4
+     - medium
+     - The reset crossings (``rst_n``, ``u_clk_mon.clock_good``) were listed for ``func`` only, and the crossings check searches every mode, so sign-off would fail in ``func132`` while CI, which does not run crossings, stayed green.
+     - Listed for ``func132`` in the commit that brings the mode. ``signoff run --only crossings,timing`` ran on the 2.0 database before the flow (10 of 10).
+     - ``signoff`` crossings
+   * - SR-5
+     - medium
+     - The worst path of 1.2 holds seven delay cells (4.45 ns) with its launch clock later than its capture (2.847 against 2.733 ns), and such cells come from repairs that time slow and fast in one mode (sixteen cells on a path with 0.82 ns of real hold slack), so rebalancing branches alone would keep them.
+     - The census gives each hold group's slack from single-corner sessions. Hold is repaired only in sessions with a mode for each corner.
+     - ``make grade-census`` on 2.0 and 2.1, ``signoff`` hold at fast
+   * - SR-6
+     - medium
+     - S2 expected most of the 689 hold cells of the repairs after the tree and after global routing to go. With the fast corner alone, 777 endpoints of 2.0 miss hold without their cells (worst -0.396 ns at ``u_col1.data[0]/SCD``): SRAM inputs behind the P2 gates, ``u_deskew.buffer_q``, scan links from column into port registers, and the removal at ``u_sync_port``. Only the crossing cells are false. Left to the ECO stage, which holds every unchanged cell in place and routes every wire again, some 550 cells would go in after routing.
+     - Hold is repaired after the tree in a session of its own with ``func132`` and ``shift`` as a mode for each corner (``flow/hold.tcl``), global routing repairs setup only, and the ECO stage takes what routing adds.
+     - hold session log, ``make grade-census`` on 2.1, ``signoff`` hold and removal at fast, ``make antenna-strict``
+   * - SR-7
+     - medium
+     - The own checks read only ``func`` and ``shift``. On 2.0, ``make macro-timing`` passes with the lane enables at +0.66 ns, while ``func132`` gives -0.312 ns at ``u_afe/lane_en[3]``, so the macro-interface report could not fail for the faster grade.
+     - Every timing-side own check takes the mode, and ``make signoff`` runs the mode-dependent ones in ``func`` and ``func132``.
+     - ``make macro-timing CHECK_MODE=func132`` fails on the 2.0 database
+   * - SR-8
+     - low
+     - ``make handoff`` wrote only the ``func`` and ``shift`` constraints, and a renamed copy of ``func132.sdc`` cannot find ``func.sdc`` beside it.
+     - The hand-off carries a self-contained ``rumba_rx_func132.sdc``, written from ``func.sdc`` with the grade set first.
+     - ``make handoff``, the 132 MHz SDC read alone on the final database
+   * - SR-9
+     - low
+     - The plan gave recovery and column hold as unchanged at 132 MHz and the column setup as +1.66 ns, while the reports give the toggle flop's half-period recovery and the column hold 0.379 ns lower and +1.622 ns at ``col1_data[0]``.
+     - The figures are corrected.
+     - the plan's section Speed grade

@@ -1,4 +1,6 @@
+set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
+puts "clock tree in mode $mode at $corner: $::env(CLOCK_ODB) with [file tail $::env(CLOCK_SPEF)]"
 set insertion_max $::env(CLOCK_INSERTION_MAX)
 set fanout_max $::env(CLOCK_FANOUT_MAX)
 set failures {}
@@ -32,7 +34,6 @@ if { $estimated } {
 set root [get_pins u_afe/clk_out]
 
 # The clock network is complete only once timing has been updated.
-puts "clock tree at $corner: $::env(CLOCK_ODB) with [file tail $::env(CLOCK_SPEF)]"
 report_worst_slack -max -digits 3
 
 # parasitics
@@ -253,4 +254,4 @@ foreach failure $failures {
 if { [llength $failures] > 0 } {
   exit 1
 }
-puts "clock_tree: PASS at $corner"
+puts "clock_tree: PASS in $mode at $corner"

@@ -1,3 +1,4 @@
+set mode $::env(MACRO_MODE)
 set corner $::env(MACRO_CORNER)
 set stage $::env(MACRO_STAGE)
 
@@ -6,7 +7,7 @@ foreach lib $::env(MACRO_LIBS) {
 }
 read_db $::env(MACRO_ODB)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-read_sdc constraints/func.sdc
+read_sdc $::env(MACRO_SDC)
 
 # Clocks are propagated once the tree's buffers are in the database, and stay
 # ideal before. The forwarded clocks on the column ports play no part in the
@@ -81,7 +82,7 @@ proc arc_delay { text pin } {
 }
 
 set report [open $::env(MACRO_REPORT) w]
-puts $report "macro interface, corner $corner, stage $stage, [file tail $::env(MACRO_ODB)]"
+puts $report "macro interface, mode $mode ([file tail $::env(MACRO_SDC)]), corner $corner, stage $stage, [file tail $::env(MACRO_ODB)]"
 set rows {}
 set failed 0
 foreach {name direction pins} $groups {
@@ -134,6 +135,7 @@ foreach {name direction pins} $groups {
 }
 close $report
 
+puts "macro interface in mode $mode at $corner"
 set format "%-14s %-6s %-6s %12s  %-22s %s"
 puts [format $format "pin group" corner check "slack (ns)" "worst pin" "macro figure (ns)"]
 foreach row $rows {
@@ -146,7 +148,7 @@ if { $tree } {
 }
 puts "paths in $::env(MACRO_REPORT)"
 if { $failed > 0 } {
-  puts "macro_timing: FAIL, $failed checks with negative slack or without a path at $corner"
+  puts "macro_timing: FAIL, $failed checks with negative slack or without a path in $mode at $corner"
   exit 1
 }
-puts "macro_timing: PASS at $corner"
+puts "macro_timing: PASS in $mode at $corner"

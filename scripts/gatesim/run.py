@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import math
 import os
 import re
 import shutil
@@ -22,9 +23,9 @@ SRAM_CORE = PDK / "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ide
 SRAM_MODEL = ["tb/sram_fault_pkg.sv", "tb/lbuf_sram_model.sv"]
 
 
-def bench_runs(source):
+def bench_runs(source, ones=True):
     """Every run of the testbench, as design.json lists them, from a random
-    start, and the workload once more from all ones."""
+    start, and on a netlist the workload once more from all ones."""
     design = json.loads((source / "design.json").read_text())
     runs = []
     for line in design["bench"]["plusargs"]:
@@ -34,11 +35,43 @@ def bench_runs(source):
         runs.append(("+".join([words[0][len("+test="):]] + [word.lstrip("+") for word in words[1:]]), "random"))
     if not runs:
         raise Failure("design.json lists no bench runs")
-    return runs + [("workload", "ones")]
+    return runs + ([("workload", "ones")] if ones else [])
+
+
+def rtl_files(source):
+    """design.json's RTL in compile order. A file that holds only macro modules is
+    the black box that synthesis keeps, and the testbench's model takes its place."""
+    design = json.loads((source / "design.json").read_text())
+    macros = set(design.get("macros", []))
+    files = []
+    for name in design["files"]:
+        path = source / name
+        if not path.is_file():
+            raise Failure(f"missing {path}")
+        modules = set(re.findall(r"^\s*module\s+(\w+)", path.read_text(), flags=re.M))
+        if modules and modules <= macros:
+            continue
+        if modules & macros:
+            raise Failure(f"{path} holds the macro {', '.join(sorted(modules & macros))} beside other modules")
+        files.append(path)
+    return files
+
+
+def reference_period(text):
+    try:
+        value = float(text)
+    except ValueError:
+        raise Failure(f"period {text!r} is not a number of ns")
+    if not math.isfinite(value) or value <= 0.0:
+        raise Failure(f"period {text!r} ns is not a positive time")
+    return f"{value:.3f}"
 
 
 # failure lines printed for a run that is meant to fail
 ERROR_LINES = 8
+
+# A bench that fails in a loop can print without end, so each run's log is capped.
+LOG_LIMIT_BYTES = 200_000_000
 
 
 class Failure(Exception):
@@ -114,7 +147,7 @@ def build(netlist, work, jobs, timeout, source):
     return binary, seconds
 
 
-def simulate(binary, work, test, start, seed, timeout, expect_fail=False):
+def simulate(binary, work, test, start, seed, timeout, period, expect_fail=False):
     case, *plusargs = test.split("+")
     name = "_".join([case, *(argument.replace("=", "_") for argument in plusargs), start])
     log = work / f"{name}.log"
@@ -122,13 +155,15 @@ def simulate(binary, work, test, start, seed, timeout, expect_fail=False):
         state = ["+verilator+rand+reset+1"]
     else:
         state = ["+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
-    command = [str(binary), f"+test={case}", *(f"+{argument}" for argument in plusargs), *state]
+    command = [str(binary), f"+test={case}", *(f"+{argument}" for argument in plusargs), *state,
+               f"+period_ns={period}"]
     (work / f"{name}.cmd").write_text(" ".join(command) + "\n")
     started = time.monotonic()
     problems = []
     try:
         with open(log, "w") as output:
-            result = subprocess.run(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT, timeout=timeout)
+            result = subprocess.run(["prlimit", f"--fsize={LOG_LIMIT_BYTES}", *command], cwd=ROOT, stdout=output,
+                                    stderr=subprocess.STDOUT, timeout=timeout)
         if result.returncode != 0:
             problems.append(f"exit status {result.returncode}")
     except subprocess.TimeoutExpired:
@@ -142,6 +177,9 @@ def simulate(binary, work, test, start, seed, timeout, expect_fail=False):
         problems.append(f"{len(failures)} failure lines, first: {failures[0]}")
     if lines.count("BENCH PASS") != 1 or not any(re.fullmatch(r"0 errors at .*", line) for line in lines):
         problems.append("no BENCH PASS")
+    periods = {found.group(1) for line in lines if (found := re.match(r"test \S+, ref_clk period (\S+) ns$", line))}
+    if periods != {period}:
+        problems.append(f"ref_clk period {', '.join(sorted(periods)) or 'not reported'}, expected {period} ns")
     finish = next((found.group(1) for line in lines
                    if (found := re.search(r"\$finish at (\S+);", line))), "?")
     figure = next((line.split(None, 1)[1] for line in lines if line.startswith("FIGURE ")), "")
@@ -162,9 +200,10 @@ def simulate(binary, work, test, start, seed, timeout, expect_fail=False):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="testbench runs on a gate-level netlist")
-    parser.add_argument("--netlist", nargs="+", default=[str(RESULTS / "6_final.v")],
-                        help="netlist, or the RTL files in compile order")
+    parser = argparse.ArgumentParser(description="testbench runs on a gate-level netlist or on the RTL")
+    parser.add_argument("--netlist", nargs="+", help="netlist, or the RTL files in compile order")
+    parser.add_argument("--rtl", action="store_true", help="design.json's RTL in place of a netlist")
+    parser.add_argument("--period", default="33.333", help="ref_clk period in ns, +period_ns of every run")
     parser.add_argument("--work", default=str(ROOT / "build/gatefinal"))
     parser.add_argument("--src", default=str(ROOT), help="root of the testbench, its models and its cases")
     parser.add_argument("--runs", nargs="+", help="runs as TEST[+PLUSARG...][:START], START random or ones")
@@ -176,22 +215,32 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
     args = parser.parse_args()
 
+    if args.rtl and args.netlist:
+        raise Failure("--rtl and --netlist exclude each other")
+    period = reference_period(args.period)
     source = Path(args.src).absolute()
-    runs = [tuple(run.split(":")) if ":" in run else (run, "random") for run in args.runs] if args.runs else bench_runs(source)
+    if args.rtl:
+        netlist = rtl_files(source)
+    else:
+        netlist = [Path(name).absolute() for name in args.netlist or [RESULTS / "6_final.v"]]
+    level = "RTL" if args.rtl else "netlist"
+    print(f"gatesim: {level}, ref_clk period {period} ns", flush=True)
+
+    runs = [tuple(run.split(":")) if ":" in run else (run, "random") for run in args.runs] if args.runs \
+        else bench_runs(source, ones=not args.rtl)
     runs = runs + [tuple(run.split(":")) if ":" in run else (run, "random") for run in args.extra_runs]
     for test, start in runs:
         if start not in ("random", "ones"):
             raise Failure(f"run {test}: start {start}, expected random or ones")
 
-    work = Path(args.work).absolute()
+    work = Path(args.work).absolute() / f"{period}ns"
     work.mkdir(parents=True, exist_ok=True)
     started = time.monotonic()
-    netlist = [Path(name).absolute() for name in args.netlist]
     binary, build_seconds = build(netlist, work, args.jobs, 2400, source)
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda item: simulate(binary, work, *item[1], args.seed + item[0], args.timeout,
-                                                      args.expect_fail),
+                                                      period, args.expect_fail),
                                 enumerate(runs)))
     passed = sum(ok for ok, _ in results)
     total = time.monotonic() - started
@@ -199,6 +248,7 @@ def main():
         summary = f"{passed} of {len(runs)} runs failed by the testbench as expected, build {build_seconds:.0f} s, total {total:.0f} s"
     else:
         summary = f"{passed} of {len(runs)} runs passed, build {build_seconds:.0f} s, total {total:.0f} s"
+    summary = f"{level} at {period} ns, {summary}"
     if passed != len(runs):
         raise Failure(summary)
     print(f"gatesim: PASS, {summary}")

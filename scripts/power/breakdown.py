@@ -13,6 +13,8 @@ import subprocess
 import sys
 import time
 
+from standby_check import GRADES
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 
@@ -978,13 +980,18 @@ def main():
     parser.add_argument("--netlist", required=True, help="routed netlist that the power check measured")
     parser.add_argument("--odb", required=True, help="database of the netlist")
     parser.add_argument("--spef", required=True, help="parasitics of the netlist")
-    parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "func.sdc"))
+    parser.add_argument("--period", default="33.333", choices=sorted(GRADES),
+                        help="ref_clk period of the power check's speed grade in ns")
+    parser.add_argument("--sdc", help="constraints, by default those of the speed grade's mode")
     parser.add_argument("--out", help="output folder, by default breakdown in the netlist's work folder")
     options = parser.parse_args()
 
     started = time.time()
+    mode = GRADES[options.period]["mode"]
+    log("mode %s, ref_clk period %s ns" % (mode, options.period))
+    options.sdc = options.sdc or os.path.join(ROOT, "constraints", mode + ".sdc")
     stem = os.path.splitext(os.path.basename(options.netlist))[0]
-    options.folder = os.path.join(os.path.abspath(options.work), stem)
+    options.folder = os.path.join(os.path.abspath(options.work), options.period + "ns", stem)
     out = os.path.abspath(options.out or os.path.join(options.folder, "breakdown"))
     options.odb = os.path.abspath(options.odb)
     options.spef = os.path.abspath(options.spef)
@@ -1007,9 +1014,11 @@ def main():
         for session in sessions:
             finish_session(session)
 
-        document = dict(netlist=os.path.abspath(options.netlist), odb=options.odb, spef=options.spef,
-                        sdc=options.sdc, work=options.folder, power="mW", states={})
+        document = dict(mode=mode, period_ns=float(options.period), netlist=os.path.abspath(options.netlist),
+                        odb=options.odb, spef=options.spef, sdc=options.sdc, work=options.folder, power="mW",
+                        states={})
         with contextlib.redirect_stdout(text):
+            print("mode %s, ref_clk period %s ns" % (mode, options.period))
             print("%s with %s, typical corner (1.20 V, 25 C)" % (os.path.abspath(options.netlist),
                                                                 os.path.basename(options.spef)))
             for (state, label, test), session in zip(STATES, sessions):

@@ -94,9 +94,11 @@ if { [info exists ::env(POWER_ACTIVITY)] } {
   # clocks
   # clk_core reaches every branch through the root mux and the clock gates, so
   # clk_port needs no clock of its own here. The tree is not built yet, and the
-  # ideal clocks get a transition typical of a buffered tree.
-  create_clock -name clk_core -period 8.333 [get_pins u_afe/clk_out]
-  create_clock -name clk_ref -period 33.333 [get_ports ref_clk]
+  # ideal clocks get a transition typical of a buffered tree. clk_out has four
+  # rising edges a reference period.
+  set ref_period $::env(POWER_REF_PERIOD)
+  create_clock -name clk_core -period [expr { $ref_period / 4.0 }] [get_pins u_afe/clk_out]
+  create_clock -name clk_ref -period $ref_period [get_ports ref_clk]
   set_clock_groups -asynchronous -group clk_core -group clk_ref
   set_clock_transition 0.15 [all_clocks]
 

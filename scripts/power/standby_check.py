@@ -17,6 +17,13 @@ STANDBY_LIMIT = 0.18
 FLOP_COVERAGE_MIN = 0.95
 ALWAYS_ON_UNITS = ["u_cdr0", "u_framer0", "u_cfg_dec", "u_cfg_regs", "u_clk_rst", "u_clk_mon", "top"]
 
+# reference period of each speed grade in ns, with its mode
+# The release 2.0 targets of the routed netlist (W) belong to the 120 MHz grade.
+GRADES = {
+    "33.333": {"mode": "func", "full_load_max": 23.60e-3, "standby_max": 3.68e-3},
+    "30.303": {"mode": "func132"},
+}
+
 # full load runs from the third to the seventh load strobe of test=workload,
 # four line periods after the ports have settled
 FULL_LOAD_FIRST_STROBE = 2
@@ -289,13 +296,16 @@ def cell_models(build, models):
     return target
 
 
-def simulate(binary, test, output, dump=None):
-    command = [binary, "+verilator+seed+1", "+test=" + test, "+period_ns=33.333"]
+def simulate(binary, test, output, period, dump=None):
+    command = [binary, "+verilator+seed+1", "+test=" + test, "+period_ns=" + period]
     if dump:
         vcd, start, end = dump
         command += ["+dump=" + vcd, "+from_ns=%.3f" % start, "+to_ns=%.3f" % end]
     run(command, output)
-    return open(output).read()
+    text = open(output).read()
+    if not re.search(r"^test %s, ref_clk period %s ns$" % (re.escape(test), re.escape(period)), text, re.M):
+        raise CheckError("test=%s did not run at a ref_clk period of %s ns, see %s" % (test, period, output))
+    return text
 
 
 def bench_events(text, test):
@@ -518,7 +528,7 @@ def synthesize(build, files):
 
 # power
 
-def measure(name, build, binary, test, window, synth):
+def measure(name, build, binary, test, window, synth, period):
     out = os.path.join(build, name)
     os.makedirs(out, exist_ok=True)
     start, end = window
@@ -531,10 +541,10 @@ def measure(name, build, binary, test, window, synth):
     script = os.path.join(HERE, "power.tcl")
 
     stamp = os.path.join(out, "dump.done")
-    key = digest([binary], "%s %.3f %.3f" % (test, start, end))
+    key = digest([binary], "%s %s %.3f %.3f" % (period, test, start, end))
     if not (is_done(stamp, key) and os.path.exists(vcd)):
         log("%s: dumping test=%s from %.1f to %.1f ns" % (name, test, start, end))
-        simulate(binary, test, os.path.join(out, "dump.log"), (vcd, start, end))
+        simulate(binary, test, os.path.join(out, "dump.log"), period, (vcd, start, end))
         mark_done(stamp, key)
 
     stamp = os.path.join(out, "pins.done")
@@ -546,10 +556,10 @@ def measure(name, build, binary, test, window, synth):
         mark_done(stamp, key)
 
     stamp = os.path.join(out, "power.done")
-    key = digest([pins, netlist, script])
+    key = digest([pins, netlist, script], period)
     if not (is_done(stamp, key) and os.path.exists(report)):
         log("%s: running OpenSTA" % name)
-        env = dict(os.environ, POWER_NETLIST=netlist, POWER_VCD=pins,
+        env = dict(os.environ, POWER_NETLIST=netlist, POWER_VCD=pins, POWER_REF_PERIOD=period,
                    POWER_SCOPE=SCOPE.replace(".", "/"), POWER_VIEWS=os.path.join(ROOT, "views"))
         run(["sta", "-no_splash", "-exit", script], report, env=env)
         mark_done(stamp, key)
@@ -691,7 +701,7 @@ def read_transitions(table):
     return transitions
 
 
-def measure_netlist(name, build, binary, test, window, netlist, spef, odb):
+def measure_netlist(name, build, binary, test, window, netlist, spef, odb, period):
     out = os.path.join(build, name)
     os.makedirs(out, exist_ok=True)
     start, end = window
@@ -701,13 +711,13 @@ def measure_netlist(name, build, binary, test, window, netlist, spef, odb):
     report = os.path.join(out, "power.rpt")
     cells = os.path.join(out, "cells.txt")
     script = os.path.join(HERE, "power.tcl")
-    sdc = os.path.join(ROOT, "constraints", "func.sdc")
+    sdc = os.path.join(ROOT, "constraints", GRADES[period]["mode"] + ".sdc")
 
     stamp = os.path.join(out, "dump.done")
-    key = digest([binary], "%s %.3f %.3f" % (test, start, end))
+    key = digest([binary], "%s %s %.3f %.3f" % (period, test, start, end))
     if not (is_done(stamp, key) and os.path.exists(vcd)):
         log("%s: dumping test=%s from %.1f to %.1f ns" % (name, test, start, end))
-        simulate(binary, test, os.path.join(out, "dump.log"), (vcd, start, end))
+        simulate(binary, test, os.path.join(out, "dump.log"), period, (vcd, start, end))
         mark_done(stamp, key)
 
     stamp = os.path.join(out, "nets.done")
@@ -1047,6 +1057,8 @@ def main():
     parser.add_argument("--spef", help="parasitics of the netlist")
     parser.add_argument("--odb", help="database of the netlist, read for power in place of the Verilog")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "power"), help="build folder")
+    parser.add_argument("--period", default="33.333", choices=sorted(GRADES),
+                        help="ref_clk period of a speed grade in ns")
     parser.add_argument("--standby-test", default="standby")
     parser.add_argument("--standby-window", help="FROM_NS:TO_NS in place of the one found from the pins")
     parser.add_argument("--full-load-window", help="FROM_NS:TO_NS in place of the one found from the pins")
@@ -1058,6 +1070,9 @@ def main():
     if options.netlist and options.window_ui:
         parser.error("--window-ui applies to the RTL only")
 
+    period = options.period
+    grade = GRADES[period]
+    log("mode %s, ref_clk period %s ns, %s" % (grade["mode"], period, "netlist" if options.netlist else "RTL"))
     build_root = os.path.abspath(options.work)
     problems = []
     try:
@@ -1067,11 +1082,12 @@ def main():
             odb = os.path.abspath(options.odb) if options.odb else None
             digest([netlist, spef] + ([odb] if odb else []))
             title = "%s with %s" % (netlist, os.path.basename(spef))
-            build = os.path.join(build_root, os.path.splitext(os.path.basename(netlist))[0])
+            build = os.path.join(build_root, period + "ns", os.path.splitext(os.path.basename(netlist))[0])
         else:
             window_ui = options.window_ui or repository_window()
             title = "CDR_WINDOW_UI = %d" % window_ui
-            build = os.path.join(build_root, "w%d" % window_ui)
+            build = os.path.join(build_root, period + "ns", "w%d" % window_ui)
+        title += ", mode %s at a ref_clk period of %s ns" % (grade["mode"], period)
         os.makedirs(build, exist_ok=True)
         with open(os.path.join(ROOT, "design.json")) as handle:
             bench = [os.path.join(ROOT, name) for name in json.load(handle)["bench"]["files"]]
@@ -1084,7 +1100,7 @@ def main():
             files, bench = design_sources(build, window_ui)
             binary = build_bench(build, files, bench, models)
 
-        workload = simulate(binary, "workload", os.path.join(build, "events_workload.log"))
+        workload = simulate(binary, "workload", os.path.join(build, "events_workload.log"), period)
         strobes, locks, quiet = bench_events(workload, "workload")
         if options.full_load_window:
             full_window = parse_window(options.full_load_window)
@@ -1092,7 +1108,7 @@ def main():
             full_window = full_load_window(strobes, locks)
 
         events = simulate(binary, options.standby_test,
-                          os.path.join(build, "events_%s.log" % options.standby_test))
+                          os.path.join(build, "events_%s.log" % options.standby_test), period)
         strobes, locks, quiet = bench_events(events, options.standby_test)
         if options.standby_window:
             standby_window_ns = parse_window(options.standby_window)
@@ -1100,15 +1116,15 @@ def main():
             standby_window_ns = standby_window(strobes, locks, quiet)
 
         if options.netlist:
-            full = measure_netlist("full_load", build, binary, "workload", full_window, netlist, spef, odb)
+            full = measure_netlist("full_load", build, binary, "workload", full_window, netlist, spef, odb, period)
             standby = measure_netlist("standby", build, binary, options.standby_test, standby_window_ns,
-                                      netlist, spef, odb)
+                                      netlist, spef, odb, period)
             edges = branch_gate_edges(gates, full, standby)
             log("%d branch gates pass edges at full load, %d in standby" % (len(gates), len(edges)))
         else:
             synth = synthesize(build, files)
-            full = measure("full_load", build, binary, "workload", full_window, synth)
-            standby = measure("standby", build, binary, options.standby_test, standby_window_ns, synth)
+            full = measure("full_load", build, binary, "workload", full_window, synth, period)
+            standby = measure("standby", build, binary, options.standby_test, standby_window_ns, synth, period)
             edges = gated_clock_edges(os.path.join(build, "standby", "rtl.vcd"))
         if edges:
             problems.append("the standby window is not standby, gated clocks toggle (%s)"
@@ -1119,9 +1135,9 @@ def main():
         log("lane 0 carries TRAIN only from %.1f to %.1f ns" % train_window)
         if options.netlist:
             train = measure_netlist("standby_train", build, binary, options.standby_test, train_window,
-                                    netlist, spef, odb)
+                                    netlist, spef, odb, period)
         else:
-            train = measure("standby_train", build, binary, options.standby_test, train_window, synth)
+            train = measure("standby_train", build, binary, options.standby_test, train_window, synth, period)
     except (CheckError, OSError, ValueError) as error:
         for problem in problems:
             log("FAIL: %s" % problem)
@@ -1137,12 +1153,32 @@ def main():
     for name, ratio in ratios:
         if ratio > STANDBY_LIMIT:
             problems.append("%s is %.1f%% of full load, above %.0f%%" % (name, 100 * ratio, 100 * STANDBY_LIMIT))
+
+    # targets of the grade
+    print()
+    if not options.netlist:
+        print("The full-load and standby targets apply to a routed netlist and are not judged here.")
+    elif "full_load_max" in grade:
+        print("full load %s mW (target at most %s mW), standby %s mW and %s mW on TRAIN only (target at most %s mW)"
+              % (milliwatts(full["stdcell"]), milliwatts(grade["full_load_max"]), milliwatts(standby["stdcell"]),
+                 milliwatts(train["stdcell"]), milliwatts(grade["standby_max"])))
+        if full["stdcell"] > grade["full_load_max"]:
+            problems.append("full load is %s mW, above %s mW" % (milliwatts(full["stdcell"]),
+                                                                  milliwatts(grade["full_load_max"])))
+        for name, result in standbys:
+            if result["stdcell"] > grade["standby_max"]:
+                problems.append("%s is %s mW, above %s mW" % (name, milliwatts(result["stdcell"]),
+                                                              milliwatts(grade["standby_max"])))
+    else:
+        print("full load %s mW, standby %s mW and %s mW on TRAIN only, reported only: the full-load and"
+              % (milliwatts(full["stdcell"]), milliwatts(standby["stdcell"]), milliwatts(train["stdcell"])))
+        print("standby targets belong to the 120 MHz grade (33.333 ns) and are not judged at %s ns." % period)
     for problem in problems:
         log("FAIL: %s" % problem)
     if problems:
         return 1
-    log("PASS: standby is %.1f%% of full load, %.1f%% with lane 0 on TRAIN only"
-        % (100 * ratios[0][1], 100 * ratios[1][1]))
+    log("PASS in %s at %s ns: standby is %.1f%% of full load, %.1f%% with lane 0 on TRAIN only"
+        % (grade["mode"], period, 100 * ratios[0][1], 100 * ratios[1][1]))
     return 0
 
 

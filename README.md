@@ -234,8 +234,35 @@ this machine a clean clone takes about 10 minutes.
 `make signoff` rebuilds the chip from a clean checkout: the flow to GDS, `make eco` and `make
 finish`. Then `signoff run` and `make final-checks` run side by side; the latter runs the own
 checks on the final database (`reset-x-final`, `phase-loop-final`, `scan-shift`,
-`macro-timing`, `check-floorplan`, `check-layers`, `clock-tree`, `power`, `ir`,
-`gatesim-final`, `antenna-strict`, `spares`). Last come `make hold-buffers`, `make handoff`,
-which collects the hand-off views into `build/handoff` (*Rumba-RX integration notes*, Hand-off
-views), and `make worst-paths`. `make gatesim-final` runs every run of the testbench, as
-`design.json` lists them, on the routed netlist with the testbench's SRAM model.
+`check-floorplan`, `check-layers`, `antenna-strict`, `spares`, and `macro-timing`,
+`clock-tree`, `ir`, `power` and `gatesim-final` once in each speed grade). Last come
+`make hold-buffers`, `make handoff`, which collects the hand-off views into `build/handoff`
+(*Rumba-RX integration notes*, Hand-off views), and `make worst-paths`. `make gatesim-final`
+runs every run of the testbench, as `design.json` lists them, on the routed netlist with the
+testbench's SRAM model.
+
+Speed grades
+------------
+
+The chip has two speed grades, each with a mode of its own. The mode `shift` is the same for both.
+
+| grade | mode | core clock | `ref_clk` period |
+|---|---|---|---|
+| 120 MHz | `func` | 8.333 ns | 33.333 ns |
+| 132 MHz | `func132` | 7.576 ns | 30.303 ns |
+
+The own checks run in the 120 MHz grade unless told otherwise. A check of one mode takes it in
+`CHECK_MODE` (`macro-timing`, `clock-tree`, `hold-buffers`, `ir`), and the checks that go through
+the modes take the list in `CHECK_MODES`, by default all three (`timing`, `check-placed`,
+`worst-paths`, `chain-links`). The simulating checks take the `ref_clk` period in
+`POWER_PERIOD` (`power`, `power-breakdown`), `GATESIM_PERIOD` (`gatesim-final`) and
+`BENCH_PERIOD` (`bench-rtl`, every run of the testbench on the RTL). For example:
+
+    make macro-timing CHECK_MODE=func132
+    make power POWER_PERIOD=30.303
+    make bench-rtl BENCH_PERIOD=30.303
+
+The reports of each mode and period are kept apart and name them in their first lines. The power
+targets of release 2.0 are those of the 120 MHz grade, and at 30.303 ns the power check reports its
+figures without judging them. The hand-off carries `rumba_rx_func132.sdc` with `func.sdc` written
+into it, because `func132.sdc` reads `func.sdc` from its own folder.
