@@ -940,6 +940,44 @@ and +0.20 ns in a session with the fast corner alone. The worst path also ends i
 100 fF at a slew of 1.03 ns (1.17 ns). The lane-enable path holds a 0.67 ns hold cell ahead of an
 ``sg13g2_buf_1`` and an ``sg13g2_inv_1`` that each drive eight loads (0.47 and 0.90 ns).
 
+The own checks on the same database in ``func132`` (``CHECK_MODE=func132``, period 30.303 ns, the
+flow's SPEF) give the lane enables -0.100 ns at slow in ``make macro-timing`` (+0.657 ns in
+``func``), an IR drop of 0.31% and 0.33% (0.28% and 0.30%), and 25.854 mW at full load and
+3.891 mW in standby (3.870 mW on TRAIN only, 15.1% and 15.0% of full load) in ``make power``. The
+testbench's twelve runs pass at 30.303 ns on the routed netlist (``make gatesim-final``) and on the
+RTL (``make bench-rtl``), and the workload's line takes 2,666 cycles at both periods.
+
+Hold and repair buffers of 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-census`` counts the 4,093 hold and repair buffers of 2.0 (the power breakdown's class)
+by the flow session whose database first holds them, and times each hold cell in sessions that
+load one corner each, on the sign-off parasitics, with and without the delay of every hold cell.
+
+.. csv-table:: Hold and repair buffers of release 2.0
+   :header: cause, global placement, placement repair, tree step, global routing, ECO stage, total
+
+   fanout, "1,424", 888, , , , "2,312"
+   "slew, capacitance or wire length", 607, 37, , 60, , 704
+   pad-net split and setup, , 42, , 3, , 45
+   "hold, ``clk_core`` to ``clk_port``", , , 111, 75, 0, 186
+   "hold, scan links", , , 211, 38, 14, 263
+   "hold, within ``clk_core``", , , 345, 60, 66, 471
+   "hold, within ``clk_port`` or ``clk_scan``", , , 75, 15, 19, 109
+   "hold, reset release", , , 3, , , 3
+   total, "2,031", 967, 745, 251, 99, "4,093"
+
+Of the 1,032 hold cells, 466 sit on paths whose fast hold slack is positive without them: 273 of
+the tree step's 745, 158 of the 188 after global routing and 35 of the ECO stage's 99. Those are the
+misses that a session with both corners in one mode reads and a single-corner session does not.
+183 of the 186 cells on the ``clk_core`` to ``clk_port`` crossing are of that kind, because at fast
+the crossing launches at 0.943 ns and captures at 1.169 ns on average, and the launching register's
+clock-to-output delay covers the difference. Within ``clk_core`` and ``clk_port``, on the scan
+links and at the reset release, most cells are needed: without them, SRAM inputs behind the P2
+gates, the deskew buffer, scan links from column into port registers and the removal check at
+``u_sync_port`` miss hold by up to 0.40 ns at fast. The tree step's database holds 745 hold cells,
+although its log reports 501 inserted.
+
 Measures
 ~~~~~~~~
 
@@ -959,11 +997,14 @@ Measures
      - every repair sees the 7.326 ns paths; a few more cells from synthesis
      - not yet measured
    * - S2
-     - Hold is repaired only where each corner has a mode of its own. The repairs after the
-       tree and after global routing fix setup only, and the ECO stage repairs hold for all nine
-       scenes on extracted parasitics.
-     - the four hold cells leave each crossing path (up to +2.7 ns); the real misses move to the
-       ECO stage, 777 endpoints at fast and about 550 cells by single-corner timing of 2.0
+     - Hold is repaired only where each corner has a mode of its own. The repair after the tree
+       fixes setup only and is followed by a hold repair in a session of its own
+       (``flow/hold.tcl``) with ``func132`` and ``shift`` as a mode for each of the slow and fast
+       corners, on placement parasitics. The repair after global routing fixes setup only, and
+       the ECO stage repairs the hold that routing adds for all nine scenes on extracted
+       parasitics.
+     - the four hold cells leave each crossing path (up to +2.7 ns); about 466 fewer hold cells
+       than in 2.0
      - not yet measured
    * - S3
      - Lane enables. With S1 the setup repair sizes the two fanout-8 drivers, and with S2 the
@@ -974,6 +1015,18 @@ Measures
      - Gate trunk nets with the root net's double spacing (design review P-4). The trunk is not
        split, because the far gates' clock pins reach the insertion target already.
      - a few hundredths of a nanosecond at the far gates
+     - not yet measured
+   * - S5
+     - The receiver's clock output, 1.7 mm to the root mux, takes the same double spacing. In the
+       first 132 MHz trial it came out at 0.205 pF at slow against the macro pin's 0.2 pF limit
+       (2.0: 0.185 pF), and the ECO stage then put a buffer on it, 0.18 ns ahead of every clock
+       sink.
+     - some 10% less capacitance on that net, no buffer at ``clk_out``
+     - not yet measured
+   * - S6
+     - The ECO stage repairs setup to a margin of 0.2 ns, because routing the whole design again
+       cost the worst path of 2.0 0.13 ns after its repair.
+     - the worst path keeps at least +0.05 ns after the ECO stage's routing
      - not yet measured
 
 Left as they are, with their reasons:
