@@ -510,8 +510,10 @@ CENSUS_MODE ?= func132
 CENSUS_BASELINE ?= func
 CENSUS_REPORTS ?= $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/census
 CENSUS_CORNERS = slow typ fast
+# release 2.0 has no hold session after the tree: CENSUS_HOLD_SESSION= for it
+CENSUS_HOLD_SESSION ?= tree_hold:4_2_cts_hold
 CENSUS_SESSIONS = floorplan:2_floorplan global_placement:3_3_place_gp placement_repair:3_4_place_resized \
-                  tree:4_1_cts global_route:5_1_grt routing:6_final
+                  tree:4_1_cts $(CENSUS_HOLD_SESSION) global_route:5_1_grt routing:6_final
 CENSUS_STAGES = $(foreach session,$(CENSUS_SESSIONS),$(call census_word,$(session),1) \
                   $(CENSUS_STAGE_DIR)/$(call census_word,$(session),2).odb)
 CENSUS_RUNS = $(foreach corner,$(CENSUS_CORNERS),$(CENSUS_MODE):$(corner):1 $(CENSUS_BASELINE):$(corner):0 shift:$(corner):1)

@@ -302,7 +302,8 @@ constraints and flow scripts, was then reviewed by a reviewer with no part in it
 crossing in both modes at slow and fast, hold at fast on the column and port branches, scan
 capture and shift at 30 MHz, the lane enables, the phase loop, standby entry and exit, a reset in
 mid-traffic with an access in the first cycle after it, the forwarded clock's phase at 66 MHz,
-and the constraints as each mode reads them (SR-6 to SR-9). The testbench's thirteen runs passed
+and the constraints as each mode reads them (SR-6 to SR-9). Measures S2 as built with its hold
+session, S5 and S6 were reviewed in the same way on the second 132 MHz trial (SR-10 and SR-11). The testbench's thirteen runs passed
 at 30.303 ns on the RTL in that review.
 
 .. list-table::
@@ -359,3 +360,13 @@ at 30.303 ns on the RTL in that review.
      - The plan gave recovery and column hold as unchanged at 132 MHz and the column setup as +1.66 ns, while the reports give the toggle flop's half-period recovery and the column hold 0.379 ns lower and +1.622 ns at ``col1_data[0]``.
      - The figures are corrected.
      - the plan's section Speed grade
+   * - SR-10
+     - high
+     - When ``u_afe/clk_out`` is over its 0.2 pF limit (0.2045 pF at slow on the first trial's routing), the ECO stage buffers it beside the root mux. The session then leaves 3,787 register clock pins unclocked and times 2,498 of 14,090 setup endpoints, so it read +1.813 ns where the design had -0.840 ns, skipped its setup repair and routed on. Sign-off then failed setup at ``u_col1.data[1]`` (-0.763 ns) and removal at ``u_sync_port`` (-0.188 ns). S5 keeps that net at 0.164 pF only on the present route.
+     - The ECO stage stops on a macro clock output over its limit, stops when a scene times fewer endpoints than on the database as read, and stops on any setup or hold miss after its last round.
+     - ECO stage on the first trial's routed database (stops at ``clk_out``; with that stop taken out, stops on the endpoint count), ``signoff`` setup and removal
+   * - SR-11
+     - medium
+     - ``make grade-census`` has no session for the hold repair after the tree, so its 486 cells would be booked to global routing, which repairs setup only.
+     - The census has a session ``tree_hold`` for ``4_2_cts_hold.odb``, left out only for release 2.0.
+     - ``make grade-census`` on 2.1

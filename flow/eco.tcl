@@ -159,8 +159,23 @@ proc slow_clock_pins {} {
   return $pins
 }
 
+# Each scene must time at least the endpoints that it timed on the database as
+# read, so that a change that cuts a clock stops the stage.
+proc check_endpoints {scene} {
+  set timed [llength [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000000 \
+    -endpoint_path_count 1]]
+  if {![info exists ::timed($scene)]} {
+    set ::timed($scene) $timed
+  } elseif {$timed < $::timed($scene)} {
+    error "eco: scene $scene times $timed endpoints, $::timed($scene) on the database as read"
+  }
+}
+
 proc report_scenes {title} {
   puts "eco: $title"
+  foreach scene $::scenes {
+    check_endpoints $scene
+  }
   foreach corner $::corners {
     set scene [sta::find_scene $corner]
     set slew [llength [limit_violators $corner max_slew]]
@@ -258,6 +273,12 @@ foreach corner $corners {
   foreach pin [limit_violators $corner max_capacitance] {
     if {![sta::is_clock $pin] || ![$pin is_driver]} {
       continue
+    }
+    # A buffer on a macro's clock output left every clock pin behind it
+    # unclocked in this session (3,787 in a trial), and the pin still drove
+    # its whole wire, so the stage stops there instead.
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      error "eco: the macro clock output [get_full_name $pin] is over its capacitance limit at $corner"
     }
     set net [get_nets -of_objects $pin]
     set loads [get_pins -of_objects $net -filter "direction == input"]
@@ -509,6 +530,28 @@ proc repair_routed_antennas {} {
 }
 repair_routed_antennas
 
+# nets that extraction finds open
+# The router can join a pin only through a patch that extraction does not
+# read, which left two spare tie nets of a trial partly annotated at every
+# corner. Such nets are routed again.
+proc open_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -name slow -report_unannotated
+  set lines [split [sta::redirect_string_end] \n]
+  set nets {}
+  set partial 0
+  foreach line $lines {
+    if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set partial 1
+    } elseif {[regexp {^Found } $line]} {
+      set partial 0
+    } elseif {$partial && [regexp {^ (\S+)$} $line -> driver]} {
+      lappend nets [[sta::sta_to_db_net [get_nets -of_objects [get_pins $driver]]] getName]
+    }
+  }
+  return $nets
+}
+
 # electrical and hold on the new wires
 # The full reroute moves long wires. A few drivers that met their slew limit
 # on the old wires came out over it, and one fast hold path lost 53 ps. The
@@ -524,12 +567,13 @@ for {set round 0} {$round < 3} {incr round} {
   }
   global_route -start_incremental
   set repaired [concat [repair_drivers] [hold_cells]]
-  if {[llength $repaired] == 0} {
+  set open [open_nets]
+  if {[llength $repaired] == 0 && [llength $open] == 0} {
     global_route -end_incremental
     break
   }
   place_changed
-  set nets {}
+  set nets [lmap name $open { $block findNet $name }]
   foreach name $repaired {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -547,10 +591,29 @@ for {set round 0} {$round < 3} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: [llength $repaired] cells changed after routing, [llength $nets] nets routed again"
+  puts "eco: [llength $repaired] cells changed after routing, [llength $open] nets open in extraction,\
+    [llength $nets] nets routed again"
   global_route -end_incremental
   detailed_route {*}$route_args
   repair_routed_antennas
+}
+
+# The last round may have changed cells, so the routed design is timed once
+# more, and the stage stops on any miss.
+extract_corners
+read_corners
+report_scenes "routed"
+set open [open_nets]
+if {[llength $open] > 0} {
+  error "eco: [llength $open] nets open in extraction after routing: [join $open]"
+}
+foreach scene $scenes {
+  foreach {check min_max} {setup max hold min} {
+    set slack [sta::worst_slack_scene [sta::find_scene $scene] $min_max]
+    if {$slack < 0} {
+      error "eco: $scene $check misses by [format %.3f [expr {-$slack * 1e9}]] ns after routing"
+    }
+  }
 }
 
 check_antennas -report_file $reports/eco_antennas.log

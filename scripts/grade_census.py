@@ -23,7 +23,7 @@ REPAIR_CAUSES = ["fanout", "slew", "capacitance", "long_wire", "slew_capacitance
 HOLD_CAUSES = ["hold: " + cause for cause in (
     "clk_core to clk_port", "clk_port to clk_core", "sample bus", "scan link", "within clk_core", "within clk_port",
     "within clk_scan", "reset release", "pad output", "no hold path")]
-SESSIONS = ["floorplan", "global_placement", "placement_repair", "tree", "global_route", "routing", "eco"]
+SESSIONS = ["floorplan", "global_placement", "placement_repair", "tree", "tree_hold", "global_route", "routing", "eco"]
 SHIFT = "shift"
 
 
@@ -315,7 +315,8 @@ def main():
         withouts = [cell["fast"]["without"] for cell in members if cell["fast"]["without"] is not None]
         modes_used = sorted({cell["fast"]["mode"] for cell in members})
         rows.append(list(key) + [len(members)]
-                    + [sum(cell["session"] == session for cell in members) for session in ("tree", "global_route", "eco")]
+                    + [sum(cell["session"] == session for cell in members)
+                       for session in ("tree", "tree_hold", "global_route", "eco")]
                     + [ns(statistics.mean(launches)) if launches else "-",
                        ns(statistics.mean(captures)) if captures else "-",
                        ns(min(withs)) if withs else "-",
@@ -326,7 +327,7 @@ def main():
                        " ".join(modes_used)])
     print_table(out, "hold groups at fast: mean clock arrivals, slack with the hold cells and without them "
                 "(worst, median), cells positive without them (above 0 and above the margin)",
-                ["launch", "capture", "class", "cells", "tree", "grt", "eco", "launch arr", "capture arr",
+                ["launch", "capture", "class", "cells", "tree", "hold", "grt", "eco", "launch arr", "capture arr",
                  "with worst", "with median", "without worst", "without median", "positive", "above margin",
                  "mode"], rows)
 
