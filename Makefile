@@ -399,7 +399,10 @@ ci-early: ci-place
 FINAL = $(BUILD)/results/ihp-sg13g2/rumba_rx/$(ECO_VARIANT)
 FINAL_CHECKS = reset-x-final phase-loop-final scan-shift check-floorplan check-layers \
                antenna-strict spares
-FINAL_ARGS = RESULTS=$(FINAL) STAGE=6_final SPEF=$(FINAL)/6_final.spef POWER_STAGE=6_final CLOCK_STAGE=6_final
+# The testbench runs on the routed netlist take most of the own checks' time,
+# twice now, so they run six at a time beside sign-off.
+FINAL_ARGS = RESULTS=$(FINAL) STAGE=6_final SPEF=$(FINAL)/6_final.spef POWER_STAGE=6_final CLOCK_STAGE=6_final \
+             GATESIM_JOBS=6
 
 # checks that run once for each speed grade, as mode:reference period
 GRADE_CHECKS = macro-timing clock-tree ir power gatesim-final
@@ -567,10 +570,11 @@ phase-loop-final:
 NETLIST ?= $(RESULTS)/6_final.v
 GATESIM_PERIOD ?= 33.333
 GATESIM_WORK ?= $(CURDIR)/build/gatefinal
+GATESIM_JOBS ?= 3
 
 .PHONY: gatesim-final
 gatesim-final:
-	python3 scripts/gatesim/run.py --netlist $(NETLIST) --period $(GATESIM_PERIOD) --work $(GATESIM_WORK) --jobs 3
+	python3 scripts/gatesim/run.py --netlist $(NETLIST) --period $(GATESIM_PERIOD) --work $(GATESIM_WORK) --jobs $(GATESIM_JOBS)
 
 # the testbench's runs of design.json on the RTL, with the same models
 BENCH_PERIOD ?= 33.333

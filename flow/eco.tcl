@@ -557,6 +557,7 @@ proc open_nets {} {
 # on the old wires came out over it, and one fast hold path lost 53 ps. The
 # routed design is extracted again, those drivers are resized, hold misses
 # get a delay cell, and only the changed nets are routed again.
+set seen_open [dict create]
 for {set round 0} {$round < 3} {incr round} {
   extract_corners
   read_corners
@@ -568,6 +569,24 @@ for {set round 0} {$round < 3} {incr round} {
   global_route -start_incremental
   set repaired [concat [repair_drivers] [hold_cells]]
   set open [open_nets]
+
+  # The router repeats its pin access on a net routed again, so a net that is
+  # open a second time is routed from its tie cell moved 5 um along its row.
+  foreach name $open {
+    if {[dict exists $seen_open $name]} {
+      foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+          lassign [$inst getLocation] x y
+          $inst setLocation [expr {$x + 5 * [$block getDbUnitsPerMicron]}] $y
+          dict unset masters [$inst getName]
+          lappend repaired [$inst getName]
+          puts "eco: [$inst getName] moved for the open net $name"
+        }
+      }
+    }
+    dict set seen_open $name 1
+  }
   if {[llength $repaired] == 0 && [llength $open] == 0} {
     global_route -end_incremental
     break
