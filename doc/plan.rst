@@ -995,7 +995,9 @@ Measures
        and ``shift`` beside it. The own checks take the mode and the testbench period as
        variables.
      - every repair sees the 7.326 ns paths; a few more cells from synthesis
-     - not yet measured
+     - setup in ``func132`` at slow -0.508 to +0.727 ns (second trial). The synthesized netlist
+       equals that of 2.0 but for source paths, because ABC maps for area and does not read the
+       period.
    * - S2
      - Hold is repaired only where each corner has a mode of its own. The repair after the tree
        fixes setup only and is followed by a hold repair in a session of its own
@@ -1005,29 +1007,33 @@ Measures
        parasitics.
      - the four hold cells leave each crossing path (up to +2.7 ns); about 466 fewer hold cells
        than in 2.0
-     - not yet measured
+     - no hold cell on a crossing path; 486 cells in the hold session and 87 in the ECO stage,
+       573 against 1,032 (second trial)
    * - S3
      - Lane enables. With S1 the setup repair sizes the two fanout-8 drivers, and with S2 the
        hold cell stays only if single-corner timing needs it.
      - -0.31 ns to about +0.5 ns
-     - not yet measured
+     - +0.727 ns in ``func132`` at slow, the worst path of the chip (second trial)
    * - S4
      - Gate trunk nets with the root net's double spacing (design review P-4). The trunk is not
        split, because the far gates' clock pins reach the insertion target already.
      - a few hundredths of a nanosecond at the far gates
-     - not yet measured
+     - not measured on its own; latest ``clk_core`` flop 2.380 ns (2.453 in 2.0)
    * - S5
      - The receiver's clock output, 1.7 mm to the root mux, takes the same double spacing. In the
        first 132 MHz trial it came out at 0.205 pF at slow against the macro pin's 0.2 pF limit
        (2.0: 0.185 pF), and the ECO stage then put a buffer on it, 0.18 ns ahead of every clock
        sink.
      - some 10% less capacitance on that net, no buffer at ``clk_out``
-     - not yet measured
+     - 0.164 pF against 0.2045 pF on the same route, no buffer (second trial)
    * - S6
      - The ECO stage repairs setup to a margin of 0.2 ns, because routing the whole design again
        cost the worst path of 2.0 0.13 ns after its repair.
      - the worst path keeps at least +0.05 ns after the ECO stage's routing
-     - not yet measured
+     - -0.933 to +0.487 ns by three upsized cells, +0.728 ns after routing (second trial)
+
+The figures marked second trial come from the run at e96dd0b (*First 132 MHz trials at 3f04d9d
+and e96dd0b*), which is not a run of record. Its own checks ran at 120 MHz only.
 
 Left as they are, with their reasons:
 

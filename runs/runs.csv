@@ -83,3 +83,6 @@ run_ea75859,signoff,func,slow,0.187,0.000,,0,0,502745
 run_ea75859,signoff,shift,fast,,,0.044,0,0,502745
 run_e6cd15a,signoff,func,slow,0.379,0.000,,0,0,513149
 run_e6cd15a,signoff,shift,fast,,,0.028,0,0,513149
+trial_3f04d9d,signoff,func132,slow,-0.763,,,0,0,491561
+trial_e96dd0b,signoff,func132,slow,0.727,0.000,,0,0,492379
+trial_e96dd0b,signoff,func,fast,,,0.031,0,0,492379

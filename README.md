@@ -49,6 +49,17 @@ extracted parasitics and 5% OCV.
 | gate-level simulation | testbench passes on the routed netlist | 13 of 13 runs pass, `corrected` among them | `make gatesim-final` |
 | mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass (mutants 100%, lines 99.5%, branches 99.2%) | `signoff` mutants, coverage |
 
+Release 2.1, the 132 MHz speed grade in the mode `func132` beside the 120 MHz grade in `func`
+(*Rumba-RX implementation plan*, Speed grade), is in progress and has no run of record yet. Its
+second trial, at commit e96dd0b (*First 132 MHz trials at 3f04d9d and e96dd0b*), met setup and
+hold in all three modes at every corner (+0.727 ns in `func132` at slow, +0.031 ns of hold at
+fast) and passed DRC and LVS, and failed sign-off's parasitics check on two spare tie nets that
+extraction splits at a short Metal3 jog, and the record check on the figures that the third mode
+changes. Release 2.0 is judged by its hand-off manifest (`make release-check
+CHECK_RELEASE=2.0`), because its own `signoff` lock check fails against limits that hold
+`func132`. The final database of its run of record, checked against that manifest, was the base
+of the 132 MHz analysis.
+
 The command's faults, each tried again in the run of record of 2.0 with `signoff` 1.6d and quoted
 in `signoff/pending`, and the own check that stands in:
 
@@ -203,7 +214,7 @@ Layout of the repository
 | `model/` | Python reference model and the case generator |
 | `tests/cases/` | generated test inputs and expected port bursts |
 | `views/` | receiver macro LEF, Liberty at three corners, their generators and an arc check |
-| `constraints/` | SDC for the modes `func` and `shift` |
+| `constraints/` | SDC for the modes `func`, `func132` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration, the project's hooks, the ECO stage, seal ring and fill, pad table |
 | `scripts/` | own checks: floorplan, layers, placed design, reset, phase loop, scan shift, macro timing, clock tree, power, gate-level runs; spare table, worst paths, hold cells |
 | `releases/` | hand-off manifests of the released chips |
