@@ -559,7 +559,7 @@ proc open_nets {} {
 
 # The router repeats itself on a net routed again, so the pins that a spare
 # tie net loses a second time take the nearest other tie cell of the same kind
-# in the same spare group.
+# in the same spare group whose net has not been open.
 proc share_tie {net_name loads} {
   set driver ""
   foreach iterm [[$::block findNet $net_name] getITerms] {
@@ -575,6 +575,15 @@ proc share_tie {net_name loads} {
   foreach inst [$::block getInsts] {
     if {$inst ne $driver && [regexp "^${group}tie\\d+\$" [$inst getName]] &&
         [$inst getMaster] eq [$driver getMaster]} {
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set output [[$iterm getNet] getName]
+        }
+      }
+      if {$output eq "" || [dict exists $::seen_open $output]} {
+        continue
+      }
       lassign [$inst getLocation] other_x other_y
       set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
       if {$nearest eq "" || $distance < $best} {
@@ -620,7 +629,7 @@ proc share_tie {net_name loads} {
 # routed design is extracted again, those drivers are resized, hold misses
 # get a delay cell, and only the changed nets are routed again.
 set seen_open [dict create]
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   extract_corners
   read_corners
   report_scenes "routed, electrical round $round"

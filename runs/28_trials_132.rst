@@ -86,6 +86,11 @@ followed (commits cd93728 and later):
 - Routing an open net again alone closed one of three nets open after the ECO stage's routing,
   and moving the tie cell 5 um closed neither of the other two, because the router repeats its
   pin access.
+- Moving the cut-off pins to another tie cell of the spare group (6 pins of
+  ``spare_col3_2_tie0_net`` to ``spare_col3_2_tie2``, 4 of ``spare_pixel_6_tie2_net`` to
+  ``spare_pixel_6_tie4``) closed both nets, and the second target net then came out open after
+  the last of three rounds. The stage now runs five rounds and never moves pins to a net that
+  has been open.
 
 Not checked or still open
 -------------------------
