@@ -89,8 +89,10 @@ followed (commits cd93728 and later):
 - Moving the cut-off pins to another tie cell of the spare group (6 pins of
   ``spare_col3_2_tie0_net`` to ``spare_col3_2_tie2``, 4 of ``spare_pixel_6_tie2_net`` to
   ``spare_pixel_6_tie4``) closed both nets, and the second target net then came out open after
-  the last of three rounds. The stage now runs five rounds and never moves pins to a net that
-  has been open.
+  the last of three rounds. With five rounds, and pins never moved to a net that has been open,
+  the stage closed all of them (``spare_pixel_6_tie4_net`` to ``spare_pixel_6_tie5`` in round 3)
+  and reported no net open after routing, with the same slack as the second trial (+0.728 ns
+  in ``func132`` at slow, +0.031 ns of hold at fast). Sign-off did not run on that database.
 
 Not checked or still open
 -------------------------
@@ -98,4 +100,5 @@ Not checked or still open
 - The own checks in ``func132`` and at 30.303 ns ran on the 2.0 database only (plan, Speed
   grade), not on either trial.
 - No run of record of 2.1 exists yet, and the census of 2.1 is not made.
-- The open spare tie nets fail sign-off's parasitics check on both trials.
+- The open spare tie nets fail sign-off's parasitics check on both trials. The ECO stage of
+  commit 23eda29 closes them on the second trial's database, which sign-off has not judged.
