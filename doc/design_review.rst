@@ -304,7 +304,10 @@ capture and shift at 30 MHz, the lane enables, the phase loop, standby entry and
 mid-traffic with an access in the first cycle after it, the forwarded clock's phase at 66 MHz,
 and the constraints as each mode reads them (SR-6 to SR-9). Measures S2 as built with its hold
 session, S5 and S6 were reviewed in the same way on the second 132 MHz trial (SR-10 and SR-11). The testbench's thirteen runs passed
-at 30.303 ns on the RTL in that review.
+at 30.303 ns on the RTL in that review. Of the runs named in the last column, those on 2.1
+(``signoff``, ``make grade-census``, the own checks in both grades and ``make handoff``) were made
+on the run of record at b079035 (*Run of record at b079035 (release 2.1)*), where each passes;
+the others name the database that they ran on.
 
 .. list-table::
    :header-rows: 1

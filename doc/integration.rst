@@ -162,11 +162,13 @@ and ``sg13g2_IOPadVss``, and IOVDD and IOVSS use ``sg13g2_IOPadIOVdd`` and
    "AVDD, AVSS", "13, 15 and 14, 16", 1.2 V, 1.08 to 1.32 V
 
 AVDD and AVSS have no connection to VDD or VSS on the die and must be supplied on their pads by
-the module. The core draws 26.2 mW in its standard cells and 1.2 mW in the SRAMs at full load,
-and 4.1 mW in standby, at the typical corner from the testbench's activity on the routed netlist
-(``make power``), about 23 mA and 3.4 mA from VDD. The receiver macro's own supplies are in
-neither figure, and its typical Liberty gives a placeholder of 12.0 mW at 120 MHz. Pad and I/O
-supply currents are not measured.
+the module. In release 2.1 the core's standard cells draw 23.4 mW at full load and 3.5 mW in
+standby at 120 MHz, and 25.7 mW and 3.8 mW at 132 MHz, at the typical corner from the
+testbench's activity on the routed netlist (``make power`` at each reference period; *Run of
+record at b079035 (release 2.1)*), about 19.5 mA and 2.9 mA from VDD at 120 MHz and 21.5 mA and
+3.2 mA at 132 MHz. The SRAMs come on top, estimated by OpenSTA at 0.365 mW at 120 MHz and 0.401 mW at 132 MHz. The
+receiver macro's own supplies are in neither figure, and its typical Liberty gives a placeholder
+of 12.0 mW at 120 MHz and 13.2 mW at 132 MHz. Pad and I/O supply currents are not measured.
 
 Power-up and reset
 ------------------
@@ -407,12 +409,16 @@ timing.
 After 1.2, 1,139 of the 1,188 spare gates and flops remained in the base of 1.1, 102 of them flops,
 in all 54 groups (*Rumba-RX implementation plan*, Correctable-error change, lists the 49 in use).
 
-Changes on release 2.0
-~~~~~~~~~~~~~~~~~~~~~~
+Changes on releases 2.0 and 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0 is a new base with all layers, in which cause 9 is part of the RTL. Its spare field is
 placed again by the rule of *Rumba-RX implementation plan*, Spare cells, on the 2.0 placement, so
-every spare is free. The method of 1.2 applies to the next change on 2.0 as follows.
+every spare is free. Release 2.1 is a new base again, with the same rule on its own placement
+(54 groups, every spare free). The method of 1.2 applies to the next change on either as follows;
+on 2.1 every step that times the change does so in ``func132``, ``func`` and ``shift``, as the
+ECO stage of 2.1 does with its nine scenes, and ``make release-check CHECK_RELEASE=2.1`` judges
+the start.
 
 - The patches and the connection table go under ``eco/`` again, and ``make eco-src``, ``make
   eco-synth`` and ``make eco-1`` (``flow/eco1.py``, ``scripts/eco_compare.py``, ``make

@@ -971,7 +971,8 @@ Of the 1,032 hold cells, 466 sit on paths whose fast hold slack is positive with
 the tree step's 745, 158 of the 188 after global routing and 35 of the ECO stage's 99. Those are the
 misses that a session with both corners in one mode reads and a single-corner session does not.
 183 of the 186 cells on the ``clk_core`` to ``clk_port`` crossing are of that kind, because at fast
-the crossing launches at 0.943 ns and captures at 1.169 ns on average, and the launching register's
+the crossing's paths launch at 0.912 ns and capture at 1.175 ns on average (its worst hold path at
+0.943 and 1.169 ns), and the launching register's
 clock-to-output delay covers the difference. Within ``clk_core`` and ``clk_port``, on the scan
 links and at the reset release, most cells are needed: without them, SRAM inputs behind the P2
 gates, the deskew buffer, scan links from column into port registers and the removal check at
@@ -995,9 +996,8 @@ Measures
        and ``shift`` beside it. The own checks take the mode and the testbench period as
        variables.
      - every repair sees the 7.326 ns paths; a few more cells from synthesis
-     - setup in ``func132`` at slow -0.508 to +0.727 ns (second trial). The synthesized netlist
-       equals that of 2.0 but for source paths, because ABC maps for area and does not read the
-       period.
+     - setup in ``func132`` at slow -0.508 to +0.727 ns. The synthesized netlist equals that of
+       2.0 but for source paths, because ABC maps for area and does not read the period.
    * - S2
      - Hold is repaired only where each corner has a mode of its own. The repair after the tree
        fixes setup only and is followed by a hold repair in a session of its own
@@ -1007,13 +1007,15 @@ Measures
        parasitics.
      - the four hold cells leave each crossing path (up to +2.7 ns); about 466 fewer hold cells
        than in 2.0
-     - no hold cell on a crossing path; 486 cells in the hold session and 87 in the ECO stage,
-       573 against 1,032 (second trial)
+     - 2 hold cells on the ``clk_core`` to ``clk_port`` crossing against 186, both positive
+       without their delay at fast, and none on its worst setup path (+0.884 ns at slow); 486 cells in the hold session and
+       87 in the ECO stage, 573 against 1,032, of which 152 are positive without their delay at
+       fast (466 in 2.0)
    * - S3
      - Lane enables. With S1 the setup repair sizes the two fanout-8 drivers, and with S2 the
        hold cell stays only if single-corner timing needs it.
      - -0.31 ns to about +0.5 ns
-     - +0.727 ns in ``func132`` at slow, the worst path of the chip (second trial)
+     - +0.727 ns in ``func132`` at slow, the worst path of the chip
    * - S4
      - Gate trunk nets with the root net's double spacing (design review P-4). The trunk is not
        split, because the far gates' clock pins reach the insertion target already.
@@ -1025,24 +1027,34 @@ Measures
        (2.0: 0.185 pF), and the ECO stage then put a buffer on it, 0.18 ns ahead of every clock
        sink.
      - some 10% less capacitance on that net, no buffer at ``clk_out``
-     - 0.164 pF against 0.2045 pF on the same route, no buffer (second trial)
+     - 0.164 pF against 0.2045 pF on the first trial's route, no buffer
    * - S6
      - The ECO stage repairs setup to a margin of 0.2 ns, because routing the whole design again
        cost the worst path of 2.0 0.13 ns after its repair.
      - the worst path keeps at least +0.05 ns after the ECO stage's routing
-     - -0.933 to +0.487 ns by three upsized cells, +0.728 ns after routing (second trial)
+     - -0.933 to +0.487 ns by three upsized cells, +0.728 ns after routing
 
-The figures marked second trial come from the run at e96dd0b (*First 132 MHz trials at 3f04d9d
-and e96dd0b*), which is not a run of record. Its own checks ran at 120 MHz only.
+The measured figures are those of the run of record at b079035 (*Run of record at b079035
+(release 2.1)*), whose layout equals that of the second trial at e96dd0b after the ECO stage of
+commit 23eda29 (*First 132 MHz trials at 3f04d9d and e96dd0b*). The counts of hold cells come
+from ``make grade-census`` on that run's final database with the sign-off parasitics.
 
 Left as they are, with their reasons:
 
 - The forwarded-clock taps of ports 0 and 2 stay on the gate output (design review P-6). Port
-  skew is judged against the same 0.5 ns bar in both modes, and 2.0 keeps 0.349 ns.
+  skew is judged against the same 0.5 ns bar in both modes; 2.0 keeps 0.349 ns and 2.1
+  0.402 ns.
 - The longest ``clk_port`` branch (eleven ``sg13g2_buf_16`` stages to ``u_col1.data[0]``) is not
   rebuilt. It sets the port skew above, and the column pins keep 1.62 ns at 132 MHz.
 - No RTL is pipelined. Every failing path but the lane enable carries four hold cells, and no
   report asks for less logic depth. ``CDR_WINDOW_UI`` stays at 42 and the phase loop at 2 cycles.
+
+In the run of record at b079035 release 2.1 meets setup and hold in ``func132``, ``func`` and
+``shift`` at every corner (+0.727 ns of setup in ``func132`` at slow, +1.180 ns in ``func``,
++0.031 ns of hold at fast), and every own check passes in both grades: the macro interface, the
+clock insertion (at most 2.720 ns), the power targets at 120 MHz (23.402 mW, 3.482 mW, 14.9%;
+25.742 mW and 3.830 mW reported at 132 MHz) and the IR drop (0.30% at most). The figures that
+moved the wrong way against 2.0, each within its bar, and their causes are in that run record.
 
 Sign-off
 --------

@@ -86,3 +86,9 @@ run_e6cd15a,signoff,shift,fast,,,0.028,0,0,513149
 trial_3f04d9d,signoff,func132,slow,-0.763,,,0,0,491561
 trial_e96dd0b,signoff,func132,slow,0.727,0.000,,0,0,492379
 trial_e96dd0b,signoff,func,fast,,,0.031,0,0,492379
+run_6813a1c,signoff,func,slow,0.249,0.000,,0,0,500060
+run_6813a1c,signoff,shift,fast,,,0.046,0,0,500060
+run_b079035,signoff,func132,slow,0.727,0.000,,0,0,492379
+run_b079035,signoff,func,slow,1.180,0.000,,0,0,492379
+run_b079035,signoff,shift,slow,1.546,0.000,,0,0,492379
+run_b079035,signoff,func132,fast,,,0.031,0,0,492379

@@ -2,75 +2,107 @@ Rumba-RX
 ========
 
 Rumba-RX is a four-lane embedded-clock panel-link receiver with line buffers, built as a full chip
-in IHP SG13G2 at 120 MHz. It recovers four 720 Mbps lanes from the analog receiver macro
-`rx_afe`, frames and deskews them, decodes line and configuration packets, holds each
-1,920-pixel, 24-bit line in eight two-port SRAMs and drives four column drivers over 10-bit
-ports with forwarded 60 MHz clocks. The die is pad-limited at 3.1 mm square with an 88-pad ring.
+in IHP SG13G2 at 120 MHz, and from release 2.1 at 132 MHz as well. It recovers four 720 Mbps
+lanes (792 Mbps at 132 MHz) from the analog receiver macro `rx_afe`, frames and deskews them,
+decodes line and configuration packets, holds each 1,920-pixel, 24-bit line in eight two-port
+SRAMs and drives four column drivers over 10-bit ports with forwarded 60 MHz clocks (66 MHz). The die is pad-limited at 3.1 mm square with an 88-pad ring.
 
-![routed chip](runs/rumba_rx_2.0_clocks.png)
+![routed chip](runs/rumba_rx_2.1_clocks.png)
 
-The picture shows the final database of release 2.0 from the *Run of record at 6813a1c (release
-2.0)* (`make image-clocks`), with the receiver macro in the southwest corner, the eight SRAMs
-along the north and east pads, every clock net in magenta and the 52 spare-cell groups in orange.
+The picture shows the final database of release 2.1 from the *Run of record at b079035 (release
+2.1)* (`make image-clocks`), with the receiver macro in the southwest corner, the eight SRAMs
+along the north and east pads, every clock net in magenta and the 54 spare-cell groups in orange.
 
 Status
 ------
 
-The latest release is 2.0 (commit e36d74b, tag `2.0`), a new base with all layers that has
-the function of 1.2, with fault cause 9 in the RTL, and draws less standard-cell power at full
-load and in standby (*Rumba-RX implementation plan*, Power). The chip is not signed off. The run
-of record, `make signoff` in a fresh clone of commit 6813a1c (run record *Run of record at
-6813a1c (release 2.0)*), gave:
+The latest release is 2.1 (tag `2.1`): the die of 2.0, with the same function,
+pins, pad ring and budgets, signed off at two speed grades, 120 MHz in mode `func` and 132 MHz in
+mode `func132` (*Rumba-RX implementation plan*, Speed grade; section Speed grades below). The
+chip is not signed off. The run of record, `make signoff` in a fresh clone of commit b079035
+(run record *Run of record at b079035 (release 2.1)*), gave:
 
     SIGNOFF OPEN rumba_rx (not signed off): 26 passed; open: gatesim, routing, power, ir; not applicable: frozen, rebuilt, levels, faults
 
-It is open only on the four `tool:` rows of 1.2, each with a stand-in own check that passes, and every own check passes. Every figure below is of the 2.0 chip in that run. Slack is at sign-off, with
-extracted parasitics and 5% OCV.
+It is open only on the four `tool:` rows of 2.0, each with a stand-in own check that passes, and
+every own check passes in both grades. Every figure below is of the 2.1 chip in that run unless
+another run is named. Slack is at sign-off, with extracted parasitics and 5% OCV.
 
-| target | limit | measured | from |
-|---|---|---|---|
-| full-load power | at most 23.60 mW (1.2: 26.220 mW), typical corner, routed netlist | 23.505 mW | `make power POWER_STAGE=6_final` |
-| standby power | at most 3.68 mW (1.2: 4.089 mW) over the whole window and over its TRAIN-only part, and at most 18% of full load | 3.539 mW and 3.519 mW, 15.1% (15.0% on TRAIN only) | `make power POWER_STAGE=6_final` |
-| core clock | 120 MHz, 250 ps setup and 50 ps hold uncertainty, slow corner | met in func and shift at every corner: worst setup +0.249 ns (func, slow; +0.617 in 1.2) | `signoff` slack |
-| hold at fast | slow and fast corners | met in func and shift at every corner: worst +0.046 ns (fast) | `signoff` slack |
-| macro sample bus and controls | 2.9 ns input and output delay | met: sample bus +5.86 ns setup and +0.26 ns hold, trim +2.20 and +0.97 ns, lane enables +0.66 and +1.14 ns (worst of slow and fast) | `make macro-timing` |
-| column ports | 7.5 ns output delay against the forwarded clock, 10 pF | met: worst output setup +1.56 ns at slow (the `fault` output; column pins +3.47 ns at typical, `col1_data[0]`), worst output hold +3.85 ns (`col_load`, fast) | `signoff` slack |
-| port skew | port registers within 3% of the period of the clock's mean arrival (1 ns for `clk_scan`) | met: 0.349 ns for `clk_port` at slow, 0.584 ns for `clk_scan` in shift at slow | `signoff` clocks |
-| phase loop | at most 4 cycles | 2 cycles on every lane, routed netlist | `make phase-loop-final` |
-| static IR drop | 3% per rail | not judged by `signoff` (see below); 0.28% on VDD and 0.30% on VSS | `make ir` |
-| clock insertion | at most 3 ns at the slow corner (design review DR-13), no sink later than in 1.2 | met: `clk_core` flops to 2.453 ns and SRAMs to 2.452 ns (1.2: 3.34 and 3.41), `clk_port` flops to 2.713 ns and SRAMs to 2.506 ns (3.21 and 3.01); the registers at the receiver macro's pins reach 2.218 ns (2.17 in 1.2) | `make clock-tree` |
-| SRAM power | reported | 0.365 mW at full load by OpenSTA, 6.8 mW by counted accesses (estimates) | `make power-breakdown` |
-| line period | 2,667 core cycles at 45 kHz | 2,666 (workload, +100 ppm) | `signoff` bench |
-| die outline | 3.1 mm square, at most 9,610,000 um2 | 3,100 x 3,100 um | `make check-floorplan`, `signoff` goals |
-| utilization | at most 53% at the start | 33.4% | `make check-floorplan` |
-| cells | about 21,000 placed (corrected from 31,000), at most 42,000 | 23,920 placed (1,456 spare cells), 16,908 synthesized | `signoff` size |
-| DRC and LVS | no violation | pass: DRC 3 of 3 items, LVS 26 of 26 | `signoff` drc, lvs |
-| antennas | kit's rules, and its deck with a diode counted only from the layer that joins it | pass, no marker in the strict deck | `signoff` antenna, `make antenna-strict` |
-| gate-level simulation | testbench passes on the routed netlist | 13 of 13 runs pass, `corrected` among them | `make gatesim-final` |
-| mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass (mutants 100%, lines 99.5%, branches 99.2%) | `signoff` mutants, coverage |
+| target | limit | 120 MHz (`func`, `ref_clk` 33.333 ns) | 132 MHz (`func132`, `ref_clk` 30.303 ns) | from |
+|---|---|---|---|---|
+| setup | met at every corner, 250 ps uncertainty | met: +1.180 ns slow, +2.272 typ, +2.868 fast (2.0: +0.249 at slow) | met: +0.727 ns slow, +1.894 typ, +2.489 fast (2.0: -0.508 at slow) | `signoff` slack |
+| hold | met at every corner, 50 ps uncertainty | met: +0.031 ns at fast (2.0: +0.046), +0.056 typ, +0.071 slow | the same edges: +0.031, +0.056, +0.071 ns | `signoff` slack |
+| scan shift, 30 MHz (`shift`) | met at every corner | setup +1.546 ns at slow, hold +0.031 ns at fast; 3 chains shift through | (the same mode) | `signoff` slack, `make scan-shift` |
+| macro sample bus and controls | 2.9 ns input and output delay, slow and fast | met: sample bus +5.809 ns setup and +0.237 ns hold, trim +2.159 and +0.980 ns, lane enables +1.663 and +1.019 ns (worst of slow and fast) | met: sample bus +5.052 and +0.237 ns, trim +1.402 and +0.980 ns, lane enables +0.906 and +1.019 ns (2.0: -0.100 ns on the lane enables) | `make macro-timing CHECK_MODE=...` |
+| column ports | 7.5 ns output delay against the forwarded clock, 10 pF | met: setup +2.798 ns at slow (`col1_data[1]`), hold +4.149 ns | met: setup +1.662 ns at slow (`col1_data[1]`), hold +3.771 ns | `signoff` slack |
+| port skew | within the command's bar: 0.5 ns (`clk_port`), 1 ns (`clk_scan`) | 0.402 ns `clk_port` at slow (2.0: 0.349); 0.652 ns `clk_scan` in shift (0.584) | 0.402 ns `clk_port` at slow, within 3% of 15.152 ns as well | `signoff` clocks |
+| phase loop | at most 4 cycles | 2 cycles on every lane, routed netlist | 2 cycles: the check counts register stages in the netlist, the same at both periods | `make phase-loop-final` |
+| full-load power | at most 23.60 mW at 120 MHz; reported at 132 MHz | 23.402 mW (2.0: 23.505) | 25.742 mW (2.0: 25.854) | `make power POWER_PERIOD=...` |
+| standby power | at most 3.68 mW at 120 MHz, whole window and TRAIN only | 3.482 mW and 3.464 mW on TRAIN only (2.0: 3.539 and 3.519) | 3.830 mW and 3.809 mW, reported only (2.0: 3.891 and 3.870) | `make power POWER_PERIOD=...` |
+| standby of full load | at most 18% at both speeds | 14.9% (14.8% on TRAIN only) | 14.9% (14.8% on TRAIN only) | `make power POWER_PERIOD=...` |
+| clock insertion | at most 3 ns at slow (design review DR-13) | met: `clk_core` flops 2.380 ns, SRAMs 2.455 ns; `clk_port` flops 2.720 ns, SRAMs 2.498 ns; registers at the receiver macro 2.163 ns (2.0: 2.453, 2.452, 2.713, 2.506, 2.218) | the same arrivals, the edges being the same | `make clock-tree CHECK_MODE=...` |
+| static IR drop | 3% per rail | 0.27% on VDD, 0.25% on VSS (2.0: 0.28%, 0.30%) | 0.30% and 0.27% (2.0: 0.31%, 0.33%) | `make ir CHECK_MODE=...` |
+| hold and repair buffers | reported by cause | 3,596 (2.0: 4,093), of which 573 hold cells (1,032) | (one netlist for both) | `make grade-census` |
+| testbench | twelve cases pass at RTL and on the routed netlist | 12 of 12 at RTL, 13 of 13 runs (with `corrected`) on the routed netlist | 12 of 12 at RTL, 13 of 13 runs on the routed netlist | `make bench-rtl`, `make gatesim-final` with `BENCH_PERIOD` / `GATESIM_PERIOD`; `signoff` bench |
+| line period | 2,667 core cycles | 2,666 (workload, +100 ppm), 45 kHz | 2,666, 49.5 kHz | `signoff` bench, `make gatesim-final` |
+| die outline | 3.1 mm square, at most 9,610,000 um2 | 3,100 x 3,100 um | (one die) | `make check-floorplan`, `signoff` goals |
+| utilization | at most 53% at the start | 33.3% | | `make check-floorplan` |
+| cells | about 21,000 placed (corrected from 31,000), at most 42,000 | 23,413 placed (1,512 spare cells in 54 groups), 16,908 synthesized | | `signoff` size, placement |
+| DRC, LVS, antennas | no violation; the kit's antenna deck and its strict copy | pass: DRC 3 of 3 items, LVS 26 of 26, antenna; no marker in the strict deck | | `signoff` drc, lvs, antenna, `make antenna-strict` |
+| mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass (mutants 100%, lines 99.5%, branches 99.2%) | | `signoff` mutants, coverage |
 
-Release 2.1, the 132 MHz speed grade in the mode `func132` beside the 120 MHz grade in `func`
-(*Rumba-RX implementation plan*, Speed grade), is in progress and has no run of record yet. Its
-second trial, at commit e96dd0b (*First 132 MHz trials at 3f04d9d and e96dd0b*), met setup and
-hold in all three modes at every corner (+0.727 ns in `func132` at slow, +0.031 ns of hold at
-fast) and passed DRC and LVS, and failed sign-off's parasitics check on two spare tie nets that
-extraction splits at a short Metal3 jog, and the record check on the figures that the third mode
-changes. Release 2.0 is judged by its hand-off manifest (`make release-check
-CHECK_RELEASE=2.0`), because its own `signoff` lock check fails against limits that hold
-`func132`. The final database of its run of record, checked against that manifest, was the base
-of the 132 MHz analysis.
+The bench runs at RTL are `make bench-rtl` at both periods in the same clone after the run. The
+hold and repair buffers are counted by `make grade-census` on this run's final database and the
+sign-off parasitics.
 
-The command's faults, each tried again in the run of record of 2.0 with `signoff` 1.6d and quoted
+The command's faults, each tried again in the run of record of 2.1 with `signoff` 1.6d and quoted
 in `signoff/pending`, and the own check that stands in:
 
 - gatesim and power: the final netlist does not build in `signoff`, whose stand-in model of
   the analog pad drives its pad pin from itself on the AVDD and AVSS nets ("Wire inputs its own
   output, creating circular logic"). `make gatesim-final` runs the testbench on the routed
   netlist with the kit's models, and `make power POWER_STAGE=6_final` measures standby and
-  full-load power.
+  full-load power, each at both reference periods.
 - ir: it needs the power check's figure. `make ir` is the own estimate.
 - routing top_layer: the 62 port terminals on the bond pads' TopMetal2 are counted as routing.
   `make check-layers` finds no signal or clock wire above Metal5.
+
+Release 2.1
+-----------
+
+Release 2.1 is the annotated tag `2.1`. It is a new base with all layers whose
+one die signs off at 120 and 132 MHz. The RTL, model, testbench and cases are those of 2.0. What
+changes (*Rumba-RX implementation plan*, Speed grade, measures S1 to S6):
+
+- The mode `func132` (`constraints/func132.sdc`, which reads `func.sdc` with the grade set), with
+  every one-period bound derived from the core period (7.326 ns at 132 MHz), and its entries in
+  the `signoff` configuration and limits.
+- Synthesis, the flow's repairs and the ECO stage are driven by `func132`. The repairs after the
+  tree and after global routing fix setup only; hold is repaired after the tree in a session of
+  its own with a mode for each corner (`flow/hold.tcl`), and in the ECO stage with nine scenes.
+- The receiver's clock output and the gate trunk nets carry the tree's double spacing.
+- The ECO stage repairs setup to 0.2 ns, stops on a macro clock output over its limit, on a scene
+  that times fewer endpoints than as read and on any miss after routing, and routes again the nets
+  that extraction finds open.
+- The own checks take the mode and the reference period; `make signoff` runs the timing-side
+  ones in both grades, and the hand-off carries `rumba_rx_func132.sdc`.
+
+Its commit holds the same RTL, constraints, flow, scripts and `signoff` configuration as commit
+b079035, the commit of the run of record; the commits between them change only `README.md`,
+`doc/`, `runs/`, `releases/` and `signoff/pending`.
+
+- Run of record: *Run of record at b079035 (release 2.1)*, `make signoff NUM_CORES=8
+  SIGNOFF_JOBS=6` in a fresh clone, 123 minutes. Two trials before it are in *First 132 MHz
+  trials at 3f04d9d and e96dd0b*.
+- Against 2.0: setup at slow in `func132` +0.727 ns (-0.508), in `func` +1.180 ns (+0.249), hold
+  at fast +0.031 ns (+0.046), 573 hold cells (1,032), 23,413 placed cells (23,920), 1.5% less
+  cell area, 0.8% less wire.
+- Hand-off: `make handoff`, with the sums of its views kept in `releases/rumba_rx_2.1.tsv`. A
+  rebuild at commit b079035 or at the tag is judged against them by `make release-check
+  CHECK_RELEASE=2.1 CHECK_NETLIST=build/flow/results/ihp-sg13g2/rumba_rx/eco/6_final.v
+  CHECK_PARASITICS=build/signoff/rumba_rx/parasitics`.
+- Release 2.0 is judged by its hand-off manifest (`make release-check CHECK_RELEASE=2.0`),
+  because its own `signoff` lock check fails against limits that hold `func132`.
 
 Release 2.0
 -----------
