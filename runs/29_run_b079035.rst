@@ -281,6 +281,12 @@ should. The layout picture ``runs/rumba_rx_2.1_clocks.png`` (``make image-clocks
 run's final database, and ``runs/worst_paths_b079035.txt`` holds the worst setup and hold path of
 each mode at slow and fast (``make worst-paths``).
 
+Release 2.0 was rebuilt from its commit e36d74b in a fresh clone with an empty build folder, after
+this run (``make gds NUM_CORES=8``, ``make eco NUM_CORES=8``, ``make finish`` and ``signoff run
+--only parasitics``, 48 minutes). ``make release-check CHECK_RELEASE=2.0`` finds its final netlist
+and its sign-off SPEF at the three corners equal to ``releases/rumba_rx_2.0.tsv``, and the same
+check against 2.1 fails, so the 2.0 figures above belong to the released 2.0 chip.
+
 Not checked or still open
 -------------------------
 

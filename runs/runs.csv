@@ -92,3 +92,4 @@ run_b079035,signoff,func132,slow,0.727,0.000,,0,0,492379
 run_b079035,signoff,func,slow,1.180,0.000,,0,0,492379
 run_b079035,signoff,shift,slow,1.546,0.000,,0,0,492379
 run_b079035,signoff,func132,fast,,,0.031,0,0,492379
+rebuild_e36d74b,eco,,,,,,,,500060

@@ -102,7 +102,9 @@ b079035, the commit of the run of record; the commits between them change only `
   CHECK_RELEASE=2.1 CHECK_NETLIST=build/flow/results/ihp-sg13g2/rumba_rx/eco/6_final.v
   CHECK_PARASITICS=build/signoff/rumba_rx/parasitics`.
 - Release 2.0 is judged by its hand-off manifest (`make release-check CHECK_RELEASE=2.0`),
-  because its own `signoff` lock check fails against limits that hold `func132`.
+  because its own `signoff` lock check fails against limits that hold `func132`. Rebuilt from
+  e36d74b in a fresh clone after the 2.1 run, its netlist and sign-off SPEF at three corners
+  equal that manifest (run record of 2.1, Record and hand-off).
 
 Earlier releases
 ----------------
@@ -187,6 +189,6 @@ the modes take the list in `CHECK_MODES`, by default all three (`timing`, `check
     make bench-rtl BENCH_PERIOD=30.303
 
 The reports of each mode and period are kept apart and name them in their first lines. The power
-targets of release 2.0 are those of the 120 MHz grade, and at 30.303 ns the power check reports its
+targets are those of the 120 MHz grade, and at 30.303 ns the power check reports its
 figures without judging them. The hand-off carries `rumba_rx_func132.sdc` with `func.sdc` written
 into it, because `func132.sdc` reads `func.sdc` from its own folder.
