@@ -16,7 +16,7 @@ along the north and east pads, every clock net in magenta and the 54 spare-cell 
 Status
 ------
 
-The latest release is 2.1 (tag `2.1`): the die of 2.0, with the same function,
+The latest release is 2.1 (commit 75e54bd, tag `2.1`): the die of 2.0, with the same function,
 pins, pad ring and budgets, signed off at two speed grades, 120 MHz in mode `func` and 132 MHz in
 mode `func132` (*Rumba-RX implementation plan*, Speed grade; section Speed grades below). The
 chip is not signed off. The run of record, `make signoff` in a fresh clone of commit b079035
@@ -70,7 +70,7 @@ in `signoff/pending`, and the own check that stands in:
 Release 2.1
 -----------
 
-Release 2.1 is the annotated tag `2.1`. It is a new base with all layers whose
+Release 2.1 is the annotated tag `2.1` on commit 75e54bd. It is a new base with all layers whose
 one die signs off at 120 and 132 MHz. The RTL, model, testbench and cases are those of 2.0. What
 changes (*Rumba-RX implementation plan*, Speed grade, measures S1 to S6):
 
