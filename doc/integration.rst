@@ -243,9 +243,14 @@ stopped. The specification gives no load for these pins, and the 5 pF is the pro
 It lies above the 0.66 pF that the ``sg13g2_IOPadOut4mA`` Liberty allows at the slow corner, and
 the pad's delay tables reach 10 pF.
 
-Tolerance, jitter and duty-cycle limits of ``ref_clk`` are not specified yet. The core clock
-follows ``ref_clk`` at four times its frequency. The link is asynchronous to it, and the
-testbench's workload runs the link at +100 ppm against the reference.
+The core clock follows ``ref_clk`` at four times its frequency. The chip is verified with
+``ref_clk`` within 10 ppm of 30 MHz (33 MHz in the 132 MHz grade), a 50% duty cycle and no
+jitter: sign-off times a reference period of 33.333 ns (30.303 ns) with a quarter of it as the
+core period, and the testbench drives the same period. A faster reference shortens every path
+by the same fraction. At 100 ppm the core period loses 0.8 ps, against a setup slack of
++0.727 ns at 132 MHz, but no run has been made there. The link is asynchronous to the reference,
+and the testbench runs the lanes from -80 to +100 ppm against it (the workload at +100 ppm) with
+up to 0.08 UI of uniform random jitter.
 
 Test mode and scan
 ------------------

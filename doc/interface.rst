@@ -173,7 +173,9 @@ symbols of a line carry the same line number.
 At the 45 kHz line rate the line period is 2,667 core cycles, 16,000 UI or 571.4 symbols a lane.
 The timing controller sends 571 or 572 symbols a lane a line. The shortest line period that the
 chip sustains, with a 16-word configuration packet for one port in every blanking, is 506 symbols
-a lane (2,362 core cycles). Lanes may be skewed against each other by up to 6 symbols.
+a lane (2,362 core cycles). Lanes may be skewed against each other by up to 6 symbols. Each lane
+must run within -80 to +100 ppm of 720 Mbps (792 Mbps in the 132 MHz grade) as ``ref_clk`` sets
+it, with at most 0.08 UI of random jitter, uniformly distributed.
 
 Clock training
 ~~~~~~~~~~~~~~
@@ -235,7 +237,8 @@ symbol. A symbol written into a full buffer, or a group in which some lanes hold
 don't, sets the deskew-error cause, flushes every buffer and starts aligning again.
 
 A group of four SOL symbols starts a line when their line numbers agree; otherwise it sets the
-deskew-error cause and starts nothing. The line then takes the next 480 groups of data symbols,
+deskew-error cause and starts nothing. Lines are received only while every lane is enabled. With
+a lane disabled, SOL groups are ignored and set no cause. The line then takes the next 480 groups of data symbols,
 group g giving pixels 4g to 4g+3. A group with an error flag on any lane sets the symbol-error
 cause, and its pixels are still written. A group that holds a control symbol before the 480th
 data group ends the line early: the line is discarded and the symbol-error cause is set. Groups
@@ -373,7 +376,7 @@ Fault causes
      - a port reads a pixel word with a double-bit error
    * - 5
      - line overrun
-     - a line starts while the bank it needs is still full or being read
+     - a line starts while neither bank is free
    * - 6
      - configuration drop
      - a packet or write is dropped for a reason other than its CRC
@@ -435,7 +438,8 @@ Segment k of a line (pixels 480k to 480k+479) is sent on column port k. Each por
 synchronously to a 60 MHz forwarded clock that toggles only while the port sends. Data changes
 on the port clock's rising edge, and ``col<k>_clk`` rises 12.5 ns after it (three half core
 periods), so the column driver samples on the rising edge of ``col<k>_clk``. Between bursts the
-data pins are 0 and ``col<k>_clk`` and ``col_load`` are low.
+data pins are 0 and ``col<k>_clk`` and ``col_load`` are low. A burst cut by a reset leaves its
+next word on the data pins until the reset, with no rising edge for it.
 
 Line burst
 ~~~~~~~~~~
@@ -448,7 +452,9 @@ data pins at 0, and the clocks then stop. The column drivers latch the line on t
 
 All four ports start a line together, once the line's last pixel has been written and every port
 is idle. A pending line start is held: while it is pending no port starts a configuration burst,
-and the start is issued on the first cycle in which every port is idle.
+and the start is issued on the first cycle in which every port is idle. The first rising edge of
+a line burst follows the line's last pixel at the receiver macro by at most 30 core cycles, and a
+held start follows the last rising edge of the bursts before it by at most 24.
 
 Configuration burst
 ~~~~~~~~~~~~~~~~~~~
@@ -462,15 +468,15 @@ line is sent.
 Line buffers
 ~~~~~~~~~~~~
 
-Each port holds two banks of 512 x 32 bits. Consecutive lines are written into alternate banks.
+Each port holds two banks of 512 x 32 bits. A line takes the bank after the last line written,
+or the other bank when only that one is free.
 A word holds one pixel in bits 23:0, SEC-DED check bits in 29:24 (extended Hamming code) and
 zero in 31:30. A single-bit error is corrected on reading. A double-bit error sets the
 uncorrectable memory error cause, and the pixel is sent as read.
 
-A bank is free, being written, full, or being read. A line whose SOL arrives while the bank that
-it needs is not free is dropped whole and sets the line-overrun cause. A line that ends early
-frees its bank again. After a pixel-path reset the next line takes whichever bank is free, and
-it is dropped only when neither is. Both banks are written and read at the same addresses, so a
+A bank is free, being written, full, or being read. A line whose SOL arrives while neither bank
+is free is dropped whole and sets the line-overrun cause. A line that ends early frees its bank
+again. Both banks are written and read at the same addresses, so a
 bank is never written while it is read.
 
 Clocks and resets
@@ -484,7 +490,8 @@ synchronizers are bypassed. The core and port clocks are then ``ref_clk`` itself
 data pins and ``col_load`` change only on its rising edge, and the core takes one sample word in
 four from the receiver macro. A lane is therefore received in test mode only when it sends every
 6-UI group of its stream four times over. The clock monitor counts 32 core cycles a measurement
-and never finds the core clock good, so ``lock`` stays low and the core reset is not held.
+and never finds the core clock good and never sets the clock-loss cause, so ``lock`` stays low
+and the core reset is not held.
 
 Resets
 ~~~~~~
@@ -537,11 +544,14 @@ Clock monitor
 The clock monitor counts core clock cycles over 32 reference cycles, 128 at nominal frequency. A
 count from 120 to 136 is in range. The core clock is good after four in-range counts in a row,
 and is lost at the first count out of range, including a stopped clock (count 0). A loss sets the
-core-clock-loss cause and holds the core and port resets. Only ``rst_n``, a completed measurement
+core-clock-loss cause and holds the core and port resets. A count out of range before the clock
+has been good starts the four counts again and sets no cause. Only ``rst_n``, a completed measurement
 or a loss changes the clock-good state.
 
-The count is taken on a rising edge of ``ref_clk`` and holds the rising edges of the core clock
-since the previous window's count edge. A core clock edge at the same instant as a count edge
+Windows are 32 rising edges of ``ref_clk``, however far apart. The first count edge is the 32nd
+rising edge after ``rst_n`` rises, and a clock-monitor soft reset starts them again. The count is
+taken on a rising edge of ``ref_clk`` and holds the rising edges of the core clock since the
+previous window's count edge. A core clock edge at the same instant as a count edge
 may fall into either window. A window ends two reference cycles after its count edge, when the
 clock-good state and the core-clock-loss cause change, and ``lock`` and ``fault`` follow on the
 next rising edge of ``ref_clk``.
@@ -582,7 +592,7 @@ Requests that meet
    * - a line start and a configuration burst due on one port
      - the line start wins; the burst waits until the line's load strobe
    * - a bank written while read
-     - cannot happen: a line needing a bank that is not free is dropped (overrun)
+     - cannot happen: a line takes only a free bank and is dropped (overrun) when neither is free
    * - a downstream packet for a full queue
      - dropped whole, configuration-drop cause
    * - a packet completing during standby entry

@@ -209,7 +209,8 @@ precision. The testbench feeds it through the package ``rx_link_pkg``.
 
 ``clk_out`` has four rising edges evenly spread over each ``ref_clk`` period, the first at the
 ``ref_clk`` rising edge, each high for an eighth of that period. It starts on the third rising
-edge of ``ref_clk``, once two consecutive periods agree within half a period. A stopped
+edge of ``ref_clk``, once a period lies strictly between half and one and a half times the
+period before it. A stopped
 reference stops ``clk_out`` at the end of the current period, and after a restart ``clk_out``
 resumes on the third edge again.
 
