@@ -222,7 +222,9 @@ handoff: views handoff-sdc
 	  rumba_rx.lef=$(CHIP_VIEWS)/rumba_rx.lef \
 	  $(foreach corner,$(VIEW_CORNERS),rumba_rx_$(corner).lib=$(CHIP_VIEWS)/rumba_rx_$(corner).lib) \
 	  $(foreach corner,$(SIGNOFF_CORNERS),rumba_rx_$(corner).spef=$(RELEASE_SIGNOFF)/parasitics/$(corner).spef) \
-	  $(foreach mode,$(SIGNOFF_MODES),rumba_rx_$(mode).sdc=$(HANDOFF_SDC)/$(mode).sdc)
+	  $(foreach mode,$(SIGNOFF_MODES),rumba_rx_$(mode).sdc=$(HANDOFF_SDC)/$(mode).sdc) \
+	  $(foreach mode,$(GRADE_MODES),$(foreach corner,slow fast, \
+	    rumba_rx_macro_$(mode)_$(corner).rpt=$(MACRO_REPORTS)/6_final_$(mode)_$(corner).rpt))
 
 # SPARES_USED names the connection table of a change, whose spares are then
 # checked as connected and no longer as free
@@ -405,8 +407,9 @@ FINAL_ARGS = RESULTS=$(FINAL) STAGE=6_final SPEF=$(FINAL)/6_final.spef POWER_STA
              GATESIM_JOBS=6
 
 # checks that run once for each speed grade, as mode:reference period
-GRADE_CHECKS = macro-timing clock-tree ir power gatesim-final
+GRADE_CHECKS = clock-tree ir power gatesim-final
 SPEED_GRADES = func:33.333 func132:30.303
+GRADE_MODES = $(foreach grade,$(SPEED_GRADES),$(firstword $(subst :, ,$(grade))))
 SIGNOFF_OUT ?= build/signoff/rumba_rx
 SIGNOFF_BUILD = -D build=$(patsubst $(CURDIR)/%,%,$(BUILD))
 
@@ -419,6 +422,7 @@ signoff: gds
 	  signoff run signoff/rumba_rx.toml $(SIGNOFF_BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	  wait $$checks || status=1; \
 	  tail -n 20 $(BUILD)/final_checks.log; \
+	  $(MAKE) parasitic-checks || status=1; \
 	  $(MAKE) hold-buffers || status=1; \
 	  $(MAKE) handoff || status=1; \
 	  $(MAKE) worst-paths || status=1; \
@@ -439,6 +443,19 @@ final-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(FINAL_CHECKS), and $(GRADE_CHECKS) in $(SPEED_GRADES)"
+
+# own timing checks that read sign-off's parasitics, once it has extracted them
+.PHONY: parasitic-checks
+parasitic-checks:
+	failed=""; \
+	for grade in $(SPEED_GRADES); do \
+	  $(MAKE) macro-timing RESULTS=$(RELEASE_FINAL) STAGE=6_final CHECK_MODE=$${grade%:*} \
+	    MACRO_SPEF_DIR=$(RELEASE_SIGNOFF)/parasitics || failed="$$failed macro-timing($${grade%:*})"; \
+	done; \
+	$(MAKE) clear-paths RESULTS=$(RELEASE_FINAL) STAGE=6_final CLEAR_SPEF_DIR=$(RELEASE_SIGNOFF)/parasitics \
+	  || failed="$$failed clear-paths"; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed on sign-off parasitics: macro-timing in $(SPEED_GRADES), clear-paths"
 
 # worst setup and hold path of each mode and corner of the released chip, and
 # the hold buffers that the ECO stage put into the base, each on its sign-off
@@ -545,7 +562,7 @@ grade-census:
 
 # continuous integration
 .PHONY: check-cases power ci-signoff ci-early ci
-ci: check-cases pads ci-signoff ci-place ci-floorplan-check ci-early
+ci: check-cases pads clear-paths-test ci-signoff ci-place ci-floorplan-check ci-early
 
 # four-state reset simulation and phase loop, on the synthesized netlist as well
 .PHONY: reset-x phase-loop
@@ -590,14 +607,48 @@ SCAN_WORK ?= $(CURDIR)/build/scan_shift
 scan-shift:
 	python3 scripts/scan_shift/run.py --odb $(RESULTS)/$(STAGE).odb --work $(SCAN_WORK)
 
+# MACRO_SPEF_DIR holds sign-off's extraction of each corner, named as in
+# SIGNOFF_CORNERS; without it the check reads SPEF, or placement estimates.
 MACRO_REPORTS = $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/macro
+MACRO_SPEF_DIR ?=
 macro-timing:
 	mkdir -p $(MACRO_REPORTS)
 	failed=0; $(foreach corner,slow fast, \
 	  MACRO_MODE=$(CHECK_MODE) MACRO_SDC=$(call mode_sdc,$(CHECK_MODE)) MACRO_CORNER=$(corner) MACRO_STAGE=$(STAGE) \
-	  MACRO_LIBS="$(LIBS_$(corner))" MACRO_ODB=$(RESULTS)/$(STAGE).odb MACRO_SPEF=$(SPEF) \
+	  MACRO_LIBS="$(LIBS_$(corner))" MACRO_ODB=$(RESULTS)/$(STAGE).odb \
+	  MACRO_SPEF=$(if $(MACRO_SPEF_DIR),$(MACRO_SPEF_DIR)/$(filter $(corner)_%,$(SIGNOFF_CORNERS)).spef,$(SPEF)) \
 	  MACRO_REPORT=$(MACRO_REPORTS)/$(STAGE)_$(CHECK_MODE)_$(corner).rpt FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash scripts/macro_timing.tcl || failed=1;) test $$failed = 0
+
+# paths through the clear and preset pins of registers, which sign-off leaves
+# untimed, in every mode at every corner on sign-off's parasitics
+CLEAR_REPORTS = $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/clear
+CLEAR_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+CLEAR_EXTRA ?=
+.PHONY: clear-paths clear-paths-test
+clear-paths:
+	mkdir -p $(CLEAR_REPORTS)
+	failed=0; $(foreach mode,$(CHECK_MODES),$(foreach corner,slow typ fast, \
+	  CLEAR_MODE=$(mode) CLEAR_CORNER=$(corner) CLEAR_LIBS="$(LIBS_$(corner))" CLEAR_ODB=$(RESULTS)/$(STAGE).odb \
+	  CLEAR_SPEF=$(CLEAR_SPEF_DIR)/$(filter $(corner)_%,$(SIGNOFF_CORNERS)).spef CLEAR_SDC=$(call mode_sdc,$(mode)) \
+	  CLEAR_REPORT=$(CLEAR_REPORTS)/$(mode)_$(corner).rpt CLEAR_EXTRA=$(CLEAR_EXTRA) CLEAR_ASSERTION=flow/reset_assertion.tcl \
+	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/clear_paths.tcl > $(CLEAR_REPORTS)/$(mode)_$(corner).log 2>&1 \
+	  || failed=1; sed -n '/^paths through/,$$p' $(CLEAR_REPORTS)/$(mode)_$(corner).log;)) test $$failed = 0
+
+# The check must pass on three registers in a row and fail once the clear
+# path from the first to the third is made too long.
+CLEAR_TEST = scripts/clear_paths
+clear-paths-test:
+	mkdir -p build/clear_test
+	set -e; for case in pass:: fail::$(CLEAR_TEST)/too_long.tcl; do \
+	  expect=$${case%%::*}; extra=$${case#*::}; \
+	  CLEAR_LIBS=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib CLEAR_NETLIST=$(CLEAR_TEST)/three_registers.v \
+	    CLEAR_TOP=three_registers CLEAR_SDC=$(CLEAR_TEST)/three_registers.sdc CLEAR_MODE=$$expect CLEAR_CORNER=slow \
+	    CLEAR_REPORT=build/clear_test/$$expect.rpt CLEAR_EXTRA=$$extra CLEAR_ASSERTION=$(CLEAR_TEST)/three_registers_assertion.tcl \
+	    sta -no_splash -exit scripts/clear_paths.tcl > build/clear_test/$$expect.log 2>&1 && got=pass || got=fail; \
+	  grep -q "^clear_paths: .* in $$expect at " build/clear_test/$$expect.log || { echo "clear-paths-test: no verdict"; exit 1; }; \
+	  echo "clear-paths-test: $$got, expected $$expect"; test $$got = $$expect; \
+	done
 
 # static drop of the core grid, fed only at the south and west supply pads
 IR_REPORTS = $(BUILD)/reports/ihp-sg13g2/rumba_rx/base/ir/$(CHECK_MODE)

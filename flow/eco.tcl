@@ -60,6 +60,9 @@ extract_corners
 # the column pins that single-corner timing does not have.
 # The 132 MHz grade drives the repairs, and its scenes take the corner names.
 # The 120 MHz grade has the same edges on longer periods and is checked beside it.
+# Every mode also times reset assertions through the clear pins of the
+# registers that they reset, which sign-off leaves untimed, so that the
+# repairs reach those paths.
 set ::clock_tree_built 1
 cd $project
 foreach corner $corners {
@@ -71,6 +74,7 @@ foreach corner $corners {
         set_propagated_clock $clock
       }
     }
+    source $project/flow/reset_assertion.tcl
   }
 }
 
@@ -85,6 +89,7 @@ foreach corner $corners {
       set_propagated_clock $clock
     }
   }
+  source $project/flow/reset_assertion.tcl
 }
 
 proc read_corners {} {
@@ -623,6 +628,32 @@ proc share_tie {net_name loads} {
   return [$other_net getName]
 }
 
+# setup on the new wires
+# The full reroute cost a reset-assertion path across the die 0.43 ns in a
+# trial, more than the margin of the first repair. Cells on paths that miss are
+# then resized in place, with no new cell and no pin swap, so that only the nets
+# of the resized cells are routed again.
+proc repair_setup_routed {} {
+  set worst 0
+  foreach scene $::scenes {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $scene] max])}]
+  }
+  if {$worst >= 0} {
+    return {}
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -verbose
+  set resized {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::masters $name] && [dict get $::masters $name] ne [[$inst getMaster] getName]} {
+      lappend resized $name
+    }
+  }
+  puts "eco: [llength $resized] cells resized for setup after routing"
+  return $resized
+}
+
 # electrical and hold on the new wires
 # The full reroute moves long wires. A few drivers that met their slew limit
 # on the old wires came out over it, and one fast hold path lost 53 ps. The
@@ -638,7 +669,7 @@ for {set round 0} {$round < 5} {incr round} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
-  set repaired [concat [repair_drivers] [hold_cells]]
+  set repaired [concat [repair_setup_routed] [repair_drivers] [hold_cells]]
   set open_loads [open_nets]
   set open [dict keys $open_loads]
   foreach name [dict keys $open_loads] {

@@ -8,6 +8,7 @@ foreach lib $::env(MACRO_LIBS) {
 read_db $::env(MACRO_ODB)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 read_sdc $::env(MACRO_SDC)
+sta::set_analysis_type_cmd on_chip_variation
 
 # Clocks are propagated once the tree's buffers are in the database, and stay
 # ideal before. The forwarded clocks on the column ports play no part in the
@@ -83,6 +84,11 @@ proc arc_delay { text pin } {
 
 set report [open $::env(MACRO_REPORT) w]
 puts $report "macro interface, mode $mode ([file tail $::env(MACRO_SDC)]), corner $corner, stage $stage, [file tail $::env(MACRO_ODB)]"
+if { [info exists ::env(MACRO_SPEF)] && $::env(MACRO_SPEF) != "" } {
+  puts $report "parasitics [file tail $::env(MACRO_SPEF)]"
+} else {
+  puts $report "parasitics estimated from placement"
+}
 set rows {}
 set failed 0
 foreach {name direction pins} $groups {
