@@ -373,3 +373,30 @@ the others name the database that they ran on.
      - ``make grade-census`` has no session for the hold repair after the tree, so its 486 cells would be booked to global routing, which repairs setup only.
      - The census has a session ``tree_hold`` for ``4_2_cts_hold.odb``, left out only for release 2.0.
      - ``make grade-census`` on 2.1
+
+Timing checks after release 2.1
+-------------------------------
+
+After release 2.1, two timing checks were found to cover less than the requirements ask. The
+failing cases are measured on 2.1 rebuilt from its own flow on the machine of the run of record
+at eecd4a0, and the last column names the check that now covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 36 14
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - TR-1
+     - high
+     - Soft resets are asserted from ``lane_run_q``, ``pix_run_q`` and ``port_run_q`` (through ``u_sync_port``) straight through the clear pins of the registers that they reset, and registers outside the reset sample the result at the next core edge. OpenSTA times no path through a clear pin unless ``sta_preset_clear_arcs_enabled`` is set, and neither sign-off nor the flow set it. On 2.1 rebuilt from its commit, the port reset reaches ``u_cfg_dec``, ``u_clk_rst.state_q``, ``u_cfg_regs.cause`` and their clock gates late: -1.653 ns at slow in ``func132`` and -0.896 ns in ``func`` on sign-off's parasitics, so a downstream word could be written into a queue that is being cleared.
+     - The ECO stage times these paths in every mode and repairs them, also after routing (``flow/reset_assertion.tcl``), and ``make clear-paths`` times them at every corner on sign-off's parasitics inside ``make signoff``.
+     - ``make clear-paths`` (fails on the 2.1 rebuild and with 1 pF on the port reset, ``make clear-paths-test`` on three registers)
+   * - TR-2
+     - medium
+     - ``make macro-timing`` read the flow's nominal extraction at slow and fast, while sign-off scales it by 1.12 and 0.88. On 2.1 the lane enables read +0.906 ns in ``func132`` at slow against +0.727 ns on sign-off's parasitics.
+     - The report runs after sign-off on each corner's sign-off SPEF, and the hand-off carries it.
+     - ``make parasitic-checks``; the lane-enable figure equals sign-off's worst setup path at slow

@@ -54,7 +54,8 @@ from a clean checkout, then the sign-off command and the project's own checks on
    chip LEF and Liberty, ``make views``, "``build/views/results/ihp-sg13g2/rumba_rx/eco/rumba_rx.lef``, ``rumba_rx_slow.lib``, ``_typ.lib``, ``_fast.lib``"
    "SPEF by sign-off corner", ``make signoff``, "``build/signoff/rumba_rx/parasitics/<corner>.spef``"
    hand-off folder, ``make handoff``, "``build/handoff/``"
-   macro-interface timing, ``make macro-timing``, ``macro/6_final_<corner>.rpt`` in the flow's reports
+   "macro-interface timing on sign-off's SPEF", ``make parasitic-checks``, ``macro/6_final_<mode>_<corner>.rpt`` in the flow's reports
+   "reset assertion through clear pins", ``make parasitic-checks``, ``clear/<mode>_<corner>.rpt`` in the flow's reports
    standby and full-load power, ``make power``, ``build/power/standby/`` and ``full_load/``
    clock insertion and skew, ``make clock-tree``, ``clock/6_final_<corner>.rpt`` in the flow's reports
 
@@ -94,7 +95,8 @@ commits, and ``make release-check`` compares such a rebuild with the sums of its
    ``rumba_rx.lef``, ``make views``, "``rumba_rx.lef`` in the views folder", "abstract of the die with its pins and obstructions, for placing the chip as a block in a larger design"
    "``rumba_rx_slow.lib``, ``_typ.lib``, ``_fast.lib``", ``make views``, "the same names in the views folder", "timing model of the chip at each corner, for timing it as a block"
    "``rumba_rx_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``, ``_fast_1p32V_m40C.spef``", ``make signoff``, "``<corner>.spef`` in ``RELEASE_SIGNOFF/parasitics``", "parasitics of the routed netlist at each sign-off corner"
-   "``rumba_rx_func.sdc``, ``rumba_rx_shift.sdc``", source files, "``constraints/func.sdc``, ``constraints/shift.sdc``", "constraints of the two modes, as used at sign-off"
+   "``rumba_rx_func.sdc``, ``rumba_rx_func132.sdc``, ``rumba_rx_shift.sdc``", source files, "``constraints/func.sdc``, ``func132.sdc``, ``shift.sdc``, each written out whole", "constraints of the three modes, as used at sign-off"
+   "``rumba_rx_macro_func_slow.rpt``, ``_func_fast.rpt``, ``_func132_slow.rpt``, ``_func132_fast.rpt``", ``make parasitic-checks``, "``6_final_<mode>_<corner>.rpt`` in the flow's ``macro`` reports", "macro-interface timing on sign-off's SPEF, for the receiver macro's designers"
 
 The Liberty corners slow, typ and fast are those of the SPEF files with the same prefix. Each
 Liberty file is written in an OpenROAD session of its own from ``6_final.sdc`` and the ECO
@@ -247,8 +249,8 @@ The core clock follows ``ref_clk`` at four times its frequency. The chip is veri
 ``ref_clk`` within 10 ppm of 30 MHz (33 MHz in the 132 MHz grade), a 50% duty cycle and no
 jitter: sign-off times a reference period of 33.333 ns (30.303 ns) with a quarter of it as the
 core period, and the testbench drives the same period. A faster reference shortens every path
-by the same fraction. At 100 ppm the core period loses 0.8 ps, against a setup slack of
-+0.727 ns at 132 MHz, but no run has been made there. The link is asynchronous to the reference,
+by the same fraction. At 100 ppm the core period loses 0.8 ps, against a least setup slack of
++0.459 ns at 132 MHz in the *Run of record at eecd4a0*, but no run has been made there. The link is asynchronous to the reference,
 and the testbench runs the lanes from -80 to +100 ppm against it (the workload at +100 ppm) with
 up to 0.08 UI of uniform random jitter.
 
@@ -318,17 +320,19 @@ They are connected by straps on Metal3 to Metal5 that pass under the core ring w
 and are never tied to the core grid (``flow/analog_supply.tcl``). Each lane pin presents 45 fF,
 and the views give no termination or input range for the lanes.
 
-The macro interface is timed on the final database with its SPEF, 5% OCV and the macro's own
-Liberty (``make macro-timing``). The sample bus is launched by ``clk_out`` and captured in the
-CDRs, and the trim and lane-enable registers must reach the macro 2.9 ns before the next edge.
-The worst pin of each group in the run *Run of record at 71e2453*:
+The macro interface is timed after sign-off on the final database with each corner's sign-off
+SPEF, 5% OCV and the macro's own Liberty (``make macro-timing``, run by ``make parasitic-checks``
+in both grades), and the hand-off carries the four reports. The sample bus is launched by
+``clk_out`` and captured in the CDRs, and the trim and lane-enable registers must reach the macro
+2.9 ns before the next edge. Hold is the same in both grades. The worst pin of each group in the
+*Run of record at eecd4a0*:
 
 .. csv-table::
-   :header: pin group, setup slack at slow (ns), hold slack at slow (ns), hold slack at fast (ns)
+   :header: pin group, "setup at slow, ``func`` (ns)", "setup at slow, ``func132`` (ns)", hold at slow (ns), hold at fast (ns)
 
-   "``sample`` lanes 0 to 3", 5.783 (``sample[8]``), 1.321 (``sample[22]``), 0.373 (``sample[22]``)
-   ``lane_en``, 1.139 (``lane_en[2]``), 2.552 (``lane_en[1]``), 1.031 (``lane_en[1]``)
-   ``trim``, 2.295 (``trim[3]``), 2.323 (``trim[8]``), 0.959 (``trim[10]``)
+   "``sample`` lanes 0 to 3", 5.844 (``sample[32]``), 5.087 (``sample[32]``), 0.951 (``sample[21]``), 0.266 (``sample[21]``)
+   ``lane_en``, 1.490 (``lane_en[3]``), 0.733 (``lane_en[3]``), 2.652 (``lane_en[2]``), 0.969 (``lane_en[2]``)
+   ``trim``, 2.055 (``trim[1]``), 1.298 (``trim[1]``), 2.437 (``trim[5]``), 0.948 (``trim[5]``)
 
 The phase loop from a sample at the macro pin to the pick that uses it is 2 core cycles on every
 lane (``make phase-loop-final``), against the limit of 4. The registers at the macro's
@@ -441,6 +445,17 @@ the start.
 - The ten branch gates of 2.0 take their clock from two trunk buffers of their own beside the root
   buffer, not from the root tree (*Rumba-RX implementation plan*, Clock insertion), so a change
   that adds a branch gate joins it to the nearer trunk buffer.
+
+Change after release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip that this checkout builds differs from release 2.1 only in its ECO stage, which times and
+repairs the assertion of the soft resets through clear pins (*Rumba-RX design review*, TR-1).
+The function, pins, views' formats and constraints are those of 2.1. Its figures, hand-off views
+and macro-interface reports are those of the *Run of record at eecd4a0*. On 2.1 the port reset
+reaches ``u_cfg_dec``, the standby sequencer and ``u_cfg_regs.cause`` up to 1.653 ns late at
+slow in ``func132`` and 0.896 ns in ``func``, so a downstream word can be written into a queue
+that the reset is clearing, without the configuration-drop cause.
 
 Sign-off status
 ---------------

@@ -169,6 +169,20 @@ measured in range, at power-up and after a loss. Soft resets are fixed-length pu
 hold), never by a soft reset. The reset of each domain and what it
 leaves visible are given in *Rumba-RX interface*, section Resets.
 
+A soft reset is asserted from a core register, ``lane_run_q`` and ``pix_run_q`` directly and
+``port_run_q`` through ``u_sync_port``, straight through the clear pins of the registers that it
+resets. Registers outside that reset (``u_cfg_dec``, ``u_cfg_regs``, the standby sequencer,
+``u_line_ctl``, ``u_line_wr``, ``u_deskew``, ``u_clk_mon``) then sample the result at the next
+core edge, and the SRAMs and clock gates likewise. Sign-off times no path through a clear pin, so
+these paths are timed with OpenSTA's clear and preset arcs enabled (``flow/reset_assertion.tcl``),
+and the ECO stage repairs them with the rest. A path is left untimed where its endpoint is
+cleared by the same assertion, because the endpoint is overwritten once its own clear arrives,
+and where the assertion comes from ``rst_n`` or the clock monitor's core hold. These two have no
+relation to the clocks that they reach and hold the core and port registers in reset for 4.3 us
+or more after they end. On the 2.1 layout the longest path ran from ``port_run_q`` through the
+port reset across the die to the column registers and back to the standby sequencer's clock gate,
+8.4 ns from the clock pin of ``port_run_q``, and missed by 1.653 ns at slow in ``func132``.
+
 .. csv-table::
    :header: mode, set by, clocks, use
 

@@ -93,3 +93,14 @@ run_b079035,signoff,func,slow,1.180,0.000,,0,0,492379
 run_b079035,signoff,shift,slow,1.546,0.000,,0,0,492379
 run_b079035,signoff,func132,fast,,,0.031,0,0,492379
 rebuild_e36d74b,eco,,,,,,,,500060
+rebuild_23fbf75,signoff,func132,slow,0.727,0.000,,0,0,492379
+rebuild_23fbf75,clear_paths,func132,slow,-1.653,,,,,492379
+rebuild_23fbf75,clear_paths,func,slow,-0.896,,,,,492379
+eco_test1_eecd4a0,eco,func132,slow,-0.188,,0.032,,,
+eco_test2_eecd4a0,eco,func132,slow,0.459,,0.032,,,492557
+run_eecd4a0,signoff,func132,slow,0.733,0.000,,0,0,492557
+run_eecd4a0,signoff,func,slow,1.180,0.000,,0,0,492557
+run_eecd4a0,signoff,shift,slow,1.546,0.000,,0,0,492557
+run_eecd4a0,signoff,func132,fast,,,0.032,0,0,492557
+run_eecd4a0,clear_paths,func132,slow,0.459,,,,,492557
+run_eecd4a0,clear_paths,func132,fast,,,0.214,,,492557
